@@ -7,7 +7,8 @@ step by step against the requirements: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each row below was shown by a failing
 case, and the plan was changed as the fix column says. Rows D13 to D16 came
-from a second reading of the same plan.
+from a second reading of the same plan, and D17 from the first global route
+of the clock tree database.
 
 A serious fault breaks a requirement or loses data. A minor fault is a budget,
 count or constraint error that would have shown up later as a timing or area
@@ -177,3 +178,18 @@ latency, burst, log, collisions, signatures, stop and resets).
        edges in capture as in func. Scan shift simulation: a 0.5 ns step in
        shift and none in capture. Clock script: the four edge times in
        shift and in capture. Sign-off hold in capture at the fast corner.
+   * - D17
+     - The signature banks stacked in the north-east and the upper mask pair
+       stood level with each other and made one row of macros across the
+       core, open only through gaps of 40 and 21 um. Every net from the
+       signature channel to the logic below crossed it: 2,246 global-route
+       overflow at placement and 7,825 after the clock tree, nearly all of
+       it over the macros.
+     - serious
+     - The signature banks stand side by side along the north edge with
+       their pins facing south. The mask cluster stands 70 um above the log
+       banks' pin halo, so the rows south-west of it reach the logic above
+       the log banks through a band rather than one corner.
+     - Floorplan check: signature banks along the north edge with their
+       pins to the south and no macro level with them. Global route of the
+       placed and the clock tree databases (runs/r09).

@@ -646,9 +646,12 @@ data flow from the receive pads in the west to the host pads in the east.
      - the four mask banks as a 2x2 cluster with all pin edges facing one
        inner channel, which holds the capture registers, the selection and
        the compare.
-   * - North-east
-     - the two signature banks, stacked with their pin edges facing a shared
-       channel that holds the MISRs and the save register.
+   * - North
+     - the two signature banks side by side along the north edge, pins
+       facing south, with the MISRs and the save register in the band below
+       them. Stacked in the north-east, they formed with the upper mask pair
+       a row of macros across the core whose two narrow gaps every net from
+       their channel had to cross (review D17).
    * - South-east
      - the two log banks side by side with their pins facing north, and the
        compactor and log writer above them.
@@ -674,10 +677,10 @@ The signal pins lie on the south edge of each macro in orientation R0.
      - centre-west
      - MX
      - north
-   * - ``u_core.u_misr.u_sig_a.u_macro``, ``u_sig_b.u_macro``
-     - north-east
-     - R0 above, MX below
-     - the shared channel
+   * - ``u_core.u_misr.u_sig_a.u_macro`` (west), ``u_sig_b.u_macro`` (east)
+     - north
+     - R0
+     - south
    * - ``u_core.u_compactor.u_log0.u_macro``, ``u_log1.u_macro``
      - south-east
      - MX

@@ -380,11 +380,28 @@ def check_mask_orientation(design):
 
 
 def check_signature_orientation(design):
+    """Both signature banks stand along the north edge with their pins to the south."""
     banks = [m for m in macros(design) if macro_role(m) == "sig"]
     if len(banks) != 2:
         return False, f"{len(banks)} signature banks, expected 2"
-    wrong = facing_pair(design, *banks)
-    return not wrong, "both signature banks face their shared channel" if not wrong else "; ".join(wrong)
+    cx0, cy0, cx1, cy1 = box_um(design, design.core)
+    problems = []
+    for inst in banks:
+        edge = pin_edge(design, inst)
+        if edge != "south":
+            problems.append(f"{inst.getName()} pins face {edge}, not south")
+        x0, y0, x1, y1 = box_um(design, inst.getBBox())
+        if y0 < (cy0 + cy1) / 2:
+            problems.append(f"{inst.getName()} is not in the north half of the core")
+    for other in macros(design):
+        if macro_role(other) == "sig":
+            continue
+        ox0, oy0, ox1, oy1 = box_um(design, other.getBBox())
+        for inst in banks:
+            x0, y0, x1, y1 = box_um(design, inst.getBBox())
+            if oy0 >= y0 and ox0 < x1 and x0 < ox1:
+                problems.append(f"{other.getName()} stands level with or above {inst.getName()}")
+    return not problems, "both signature banks along the north edge, pins to the south" if not problems else "; ".join(problems)
 
 
 def check_log_orientation(design):

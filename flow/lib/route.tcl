@@ -31,6 +31,29 @@ report_to route_groute_overflow.txt {
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
 }
 
+# Repair timing on the global routes
+# Global-route parasitics read worse than the placement estimate that the
+# clock tree stage repaired against, mostly on long nets. Slew, capacitance
+# and setup in func are repaired on them, and the moved cells are routed
+# again.
+estimate_parasitics -global_routing
+report_to route_groute_timing_before.txt {
+  puts "Global route before repair, func mode, slow corner, global-route parasitics"
+  report_wns -digits 3
+  report_tns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
 # Repair antennas
 # The margin leaves room for the detailed route, whose wires are longer
 # than the global estimate.

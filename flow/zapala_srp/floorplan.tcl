@@ -251,16 +251,20 @@ set sram64_height [macro_height [lindex $signature_banks 0]]
 set edge_clearance [expr {$macro_edge_band + $macro_halo_other_edge}]
 set side_gap [expr {2 * $macro_halo_other_edge + 2 * $site_width}]
 set mask_channel 120.0
-set signature_channel 140.0
-set mask_signature_gap 40.0
 
-# Place the signature banks in the north-east
-# Stacked with their pin edges facing the shared channel.
-set signature_x [expr {$core_side - $edge_clearance - $sram64_width}]
-set signature_upper_y [expr {$core_side - $edge_clearance - $sram64_height}]
-set signature_lower_y [expr {$signature_upper_y - $signature_channel - $sram64_height}]
-place_macro_at [lindex $signature_banks 0] $signature_x $signature_upper_y R0 south
-place_macro_at [lindex $signature_banks 1] $signature_x $signature_lower_y MX north
+# Place the signature banks along the north edge
+# Side by side with their pins facing south into the core. Stacked in the
+# north-east with a shared channel, they and the upper mask pair formed a
+# row of macros across the core with two gaps of 40 and 21 um, and every
+# net from their channel to the logic below crossed it: 2,246 global-route
+# overflow at placement and 7,825 after the clock tree, nearly all of it
+# over macros (r08). Along the edge, nothing stands between their pins and
+# the logic.
+set signature_y [expr {$core_side - $edge_clearance - $sram64_height}]
+set signature_east_x [expr {$core_side - $edge_clearance - $sram64_width}]
+set signature_west_x [expr {$signature_east_x - $side_gap - $sram64_width}]
+place_macro_at [lindex $signature_banks 0] $signature_west_x $signature_y R0 south
+place_macro_at [lindex $signature_banks 1] $signature_east_x $signature_y R0 south
 
 # Place the log banks in the south-east
 # Side by side with pins facing north toward the compactor.
@@ -271,14 +275,18 @@ place_macro_at [lindex $log_banks 1] $log_east_x $edge_clearance MX north
 
 # Place the mask banks in the centre-west
 # A 2x2 cluster, lower pair flipped so all pin edges face the inner
-# channel. It sits as far east as the gap to the signature banks allows,
-# which leaves the widest band for the receive logic at the west pads.
+# channel. Its west edge leaves the receive band between it and the core
+# edge. Above the log banks, it leaves one band below it and a wider one
+# below the signature banks, for their pins and for the nets from the
+# receive band to the east.
 set cluster_width [expr {2 * $sram32_width + $side_gap}]
 set cluster_height [expr {2 * $sram32_height + $mask_channel}]
-set cluster_x [expr {$signature_x - $mask_signature_gap - $cluster_width}]
-set cluster_y [expr {($core_side - $cluster_height) / 2}]
-if {$cluster_x < $edge_clearance} {
-  error "floorplan: the mask cluster does not fit west of the signature banks"
+set cluster_x $mask_cluster_west
+set cluster_y [expr {$edge_clearance + $sram32_height + $macro_halo_pin_edge + $macro_halo_other_edge + $mask_log_gap}]
+set north_band [expr {$signature_y - $macro_halo_pin_edge - ($cluster_y + $cluster_height + $macro_halo_other_edge)}]
+puts [format "floorplan: %.2f um between the mask cluster and the signature banks' halos" $north_band]
+if {$north_band < 100.0} {
+  error "floorplan: the band below the signature banks is narrower than 100 um"
 }
 set mask_upper_y [expr {$cluster_y + $sram32_height + $mask_channel}]
 set mask_right_x [expr {$cluster_x + $sram32_width + $side_gap}]

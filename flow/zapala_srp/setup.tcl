@@ -120,13 +120,25 @@ set macro_halo_pin_edge 20.0
 set macro_halo_other_edge 10.0
 set macro_edge_band 60.0
 
+# Mask cluster position
+# Its west edge sits 96 um into the core, which leaves the receive band
+# (86 um of rows) west of its halo. Between its halo and the log banks'
+# pin halo, a 70 um band joins the rows south-west of the cluster to the
+# logic above the log banks: with 10 um, the cells that placement put
+# there reached the rest through one gap, which overflowed by 1,357.
+set mask_cluster_west 96.0
+set mask_log_gap 70.0
+
 # Routing
 # Metal1 carries only cell pins and rails, so global routing starts at Metal2.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
 # Placement
-set place_density 0.60
+# At 0.70 the placer keeps the logic closer together: global-route overflow
+# at placement fell from 477 to 63 and wire from 2.73 to 2.65 m against
+# 0.60, on the same floorplan (r09).
+set place_density 0.70
 set receive_band_gap 10.08
 set receive_band_height 1500.0
 set place_timing_driven 1

@@ -14,6 +14,85 @@ set_signal_layers
 set ::clock_tree_built 1
 read_constraints func
 
+# Put antenna diodes at the SRAM edges
+# The SRAM LEFs give no antenna areas, so the router's antenna check and
+# repair see neither the macro's input gates nor its output drivers. Each
+# SRAM input gets a diode beside its pin, and each standard-cell input that
+# an SRAM output drives gets a diode beside its cell. Placed before global
+# routing, the diodes are legalized with the rest and routed as loads.
+# Add one diode on a net near a point in database units
+proc sram_diode_add {block master net x y name} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+# Add the diodes and return their count
+# pin_halo is the pin-edge keep-out in microns, so that a diode at an SRAM
+# pin starts just outside it.
+proc sram_diodes_insert {cell pin_halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "sram_diodes: no master $cell"
+  }
+  set offset [expr {round(($pin_halo + 2.0) * $dbu)}]
+  set count 0
+  set macro_count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr macro_count
+    set box [$inst getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        # Beside the pin, outside the pin-edge halo
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$pin_y < $middle_y} {
+          set y [expr {[$box yMin] - $offset}]
+        } else {
+          set y [expr {[$box yMax] + $offset}]
+        }
+        sram_diode_add $block $master $net $x $y sram_diode_[incr count]
+      } elseif {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        # Beside every standard-cell input on the output's net
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {$load_inst eq $inst || [[$load_inst getMaster] isBlock]} {
+            continue
+          }
+          if {[[$load getMTerm] getIoType] ne "INPUT"} {
+            continue
+          }
+          set load_box [$load_inst getBBox]
+          sram_diode_add $block $master $net [$load_box xMax] [$load_box yMin] sram_diode_[incr count]
+        }
+      }
+    }
+  }
+  if {$macro_count == 0} {
+    error "sram_diodes: no macro found"
+  }
+  puts "sram_diodes: $count diodes at $macro_count macros"
+  return $count
+}
+
+sram_diodes_insert sg13g2_antennanp $macro_halo_pin_edge
+global_connect
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/route_check_placement.txt
+
 # Reserve routing resources
 # Crowding Metal2 slows detailed routing most, so it gives up the largest
 # share of its tracks.

@@ -1,0 +1,66 @@
+r09 Floorplan without a macro wall
+==================================
+
+The overflow of r08 was read again on a 100 um map of the congestion
+report. Of the 7,825 overflow after the clock tree, 7,002 lay in global-route
+cells with no capacity at all, inside macros, in the band from y = 1,300 to
+1,700 um. The upper mask pair (x 458.88 to 1,313.28 um) and the lower
+signature bank (x 1,352.64 to 2,137.12 um) stood level there and formed one
+row of macros across the core, open only through the 40 um gap between
+them and the 21 um gap inside the mask pair. Metal2 and Metal4 run
+vertically and no signal crosses a macro on them, so every net from the
+signature channel to the logic below either squeezed through a gap or was
+routed over a macro. A global route of the placement of r08 alone (five
+rounds) showed the same wall before any clock tree: 2,246 overflow, 2,125 of
+it in cells without capacity, 3.00 m of wire.
+
+Three floorplans were placed and routed globally (five rounds, func mode,
+slow corner, ideal clocks) from the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow
+     - In cells without capacity
+     - Wire (m)
+     - Worst setup slack at placement / global route (ns)
+   * - r08: signature banks stacked in the north-east, placement density 0.60
+     - 2,246
+     - 2,125
+     - 3.00
+     - not recorded / -0.229
+   * - signature banks side by side along the north edge, pins south; mask
+       cluster 10 um above the log banks' halo
+     - 1,657
+     - 1,357
+     - 2.85
+     - +0.257 / -2.047
+   * - the same with the mask cluster 70 um above the log banks' halo
+     - 477
+     - 280
+     - 2.73
+     - +0.043 / -0.213
+   * - the same at placement density 0.70 (chosen)
+     - 63
+     - not counted
+     - 2.65
+     - +0.115 / -0.629
+
+With the banks along the north edge the wall is gone. The remaining overflow
+of the second row sat at the north-west corner of the west log bank: the
+placer put about 1,600 cells of the fail buffer in the rows south-west of
+the mask cluster, and they reached the rest of the logic through the 21 um
+between the mask cluster's halo and the log bank's pin halo. A 70 um band
+there cut the overflow to 477, and the higher placement density keeps more
+of the logic together east of the mask cluster.
+
+The worst global-route paths in the last two rows are the remaining-count
+update of S3 (review D1) from ``u_core.u_mask.s2_valid_reg``, whose output
+drives 0.23 pF, through long unbuffered nets of the fail buffer and the
+compare unit. Placement repaired them against its own estimate, so the
+route stage now repairs slew, capacitance and func setup on the global-route
+parasitics before antenna repair.
+
+The database figures of the full pass on this floorplan follow in this
+record once ``make signoff`` has run on it.

@@ -17,9 +17,11 @@ read_constraints func
 # Put antenna diodes at the SRAM edges
 # The SRAM LEFs give no antenna areas, so the router's antenna check and
 # repair see neither the macro's input gates nor its output drivers. Each
-# SRAM input gets a diode beside its pin, and each standard-cell input that
-# an SRAM output drives gets a diode beside its cell. Placed before global
-# routing, the diodes are legalized with the rest and routed as loads.
+# SRAM input that no tie cell holds gets a diode beside its pin, and each
+# standard-cell input that an SRAM output drives gets a diode beside its
+# cell. Placed before global routing, the diodes are legalized with the
+# rest and routed as loads.
+
 # Add one diode on a net near a point in database units
 proc sram_diode_add {block master net x y name} {
   set inst [odb::dbInst_create $block $master $name]
@@ -27,6 +29,20 @@ proc sram_diode_add {block master net x y name} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
   return $inst
+}
+
+# Tell whether a tie cell drives the net
+# A tie cell's output diffusion sits a few microns from the pin it holds,
+# so such a net needs no diode.
+proc sram_diode_tied {net} {
+  global tie_high tie_low
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Add the diodes and return their count
@@ -52,6 +68,9 @@ proc sram_diodes_insert {cell pin_halo} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[sram_diode_tied $net]} {
         continue
       }
       if {[[$iterm getMTerm] getIoType] eq "INPUT"} {

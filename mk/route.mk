@@ -1,16 +1,22 @@
 # Routing, finishing and hand-off views
 
-.PHONY: route finish views
+.PHONY: route-global route finish views
 
 # Threads for the route and finish stages (empty: the setup default)
 THREAD_COUNT ?=
 export THREAD_COUNT
 
-route: cts
-	@$(STAMP) route --stamp $(OUT_DIR)/.route.stamp --log $(LOG_DIR)/5_route.log \
+route-global: cts
+	@$(STAMP) route-global --stamp $(OUT_DIR)/.route_global.stamp --log $(LOG_DIR)/5_route_global.log \
 	  --inputs $(OUT_DIR)/5_cts.odb $(CONSTRAINTS) $(SETUP) flow/lib/route.tcl \
+	  --outputs $(OUT_DIR)/5_route_global.odb \
+	  --command "ROUTE_STEP=global $(OPENROAD) flow/lib/route.tcl"
+
+route: route-global
+	@$(STAMP) route --stamp $(OUT_DIR)/.route.stamp --log $(LOG_DIR)/5_route.log \
+	  --inputs $(OUT_DIR)/5_route_global.odb $(SETUP) flow/lib/route.tcl flow/lib/route_detail.tcl \
 	  --outputs $(OUT_DIR)/6_route.odb \
-	  --command "$(OPENROAD) flow/lib/route.tcl"
+	  --command "ROUTE_STEP=detail $(OPENROAD) flow/lib/route.tcl"
 
 finish: route
 	@$(STAMP) finish --stamp $(OUT_DIR)/.finish.stamp --log $(LOG_DIR)/6_finish.log \

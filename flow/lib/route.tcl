@@ -7,12 +7,58 @@ if {[info exists ::env(THREAD_COUNT)] && $::env(THREAD_COUNT) ne ""} {
   set_thread_count $::env(THREAD_COUNT)
 }
 
+# Pick the step
+# Global routing and its repairs run in one session, detailed routing and
+# antenna repair in another. With the global router's state loaded, every
+# antenna repair round routes the whole overflow again (over 25 minutes
+# with 47 overflow left); without it, repair works on the detailed wires.
+set step $::env(ROUTE_STEP)
+if {$step ni {global detail}} {
+  error "route: ROUTE_STEP must be global or detail, not $step"
+}
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+if {$step eq "detail"} {
+  load_stage 5_route_global slow
+  source $platform_dir/setRC.tcl
+  set_signal_layers
+  source [file join $flow_lib_dir route_detail.tcl]
+  exit
+}
+
 load_stage 5_cts slow
 source $platform_dir/setRC.tcl
 apply_dont_use
 set_signal_layers
 set ::clock_tree_built 1
 read_constraints func
+
+# Release the receive band
+# The band held the receive logic through global placement, and the cells
+# stay where they were placed. Cells added later belong to no group, and
+# after repair on global routes, legalization twice failed to place two or
+# three of them beside the band (DPL-0036).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  puts "route: released region [$region getName]"
+  odb::dbRegion_destroy $region
+}
+
+# Legalize, and name the cells that could not be placed
+proc legalize {} {
+  global report_dir
+  if {[catch {detailed_placement} message]} {
+    check_placement -verbose -report_file_name $report_dir/route_legalize_failure.txt
+    error "route: legalization failed ($message), see $report_dir/route_legalize_failure.txt"
+  }
+}
 
 # Put antenna diodes at the SRAM edges
 # The SRAM LEFs give no antenna areas, so the router's antenna check and
@@ -109,7 +155,7 @@ proc sram_diodes_insert {cell pin_halo} {
 
 sram_diodes_insert sg13g2_antennanp $macro_halo_pin_edge
 global_connect
-detailed_placement
+legalize
 check_placement -verbose -report_file_name $report_dir/route_check_placement.txt
 
 # Reserve routing resources
@@ -121,11 +167,13 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Route globally
-# The route goes on with what overflow is left after five rounds, so the
+# The route goes on with what overflow is left after thirty rounds, so the
 # detailed router and the reports show where the floorplan is short of
-# tracks. Thirty rounds ran for over 20 minutes without clearing it.
+# tracks. Every incremental update after it (repair, antenna diodes)
+# searches the overflowed cells again, and with 617 overflow left after
+# five rounds, antenna repair did not end in 10 minutes.
 report_to route_groute_overflow.txt {
-  global_route -congestion_iterations 5 -allow_congestion \
+  global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
 }
 
@@ -143,23 +191,14 @@ report_to route_groute_timing_before.txt {
   report_worst_slack -min -digits 3
 }
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+global_route -start_incremental -allow_congestion
+legalize
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-
-# Repair antennas
-# The margin leaves room for the detailed route, whose wires are longer
-# than the global estimate.
-set antenna_diode sg13g2_antennanp
-report_to route_antenna_repair.txt {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-}
-check_placement -verbose -report_file_name $report_dir/route_check_placement.txt
+global_route -start_incremental -allow_congestion
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
@@ -174,51 +213,8 @@ report_to route_groute_timing.txt {
 # Fill the rows
 # Decap cells next to some cells break M1.b, so the rows take plain fill
 # cells only, placed before detailed routing so the router sees them.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/route_check_placement.txt
 
-# Route in detail
-# The router takes Metal2 to Metal5 from the signal layers and reaches the
-# cell pins on Metal1.
-set route_args [list \
-  -output_drc $report_dir/route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas left by the detailed route
-# Each round takes the fill cells out for the diodes and routes again.
-set antenna_nets [check_antennas]
-set round 0
-while {$antenna_nets > 0 && $round < 2} {
-  incr round
-  puts "route: $antenna_nets antenna nets after detailed route, repair round $round"
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route {*}$route_args
-  set antenna_nets [check_antennas]
-}
-check_antennas -report_file $report_dir/route_antennas.txt -report_violating_nets
-
-# Count router violations
-set marker_count 0
-if {![file exists $report_dir/route_drc.rpt]} {
-  error "route: the router wrote no violation report"
-}
-set channel [open $report_dir/route_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr marker_count
-  }
-}
-close $channel
-report_to route_summary.txt {
-  puts "router violations $marker_count"
-  puts "antenna nets $antenna_nets"
-  report_design_area
-}
-
-save_stage 6_route
+save_stage 5_route_global

@@ -55,7 +55,8 @@ document check. The stages can be run one at a time:
 | `make place` | `3_place.odb`: placement, scan chains, repair, reports, picture |
 | `make groute` | `4_groute.odb`: global route and its timing |
 | `make cts` | `5_cts.odb`: clock tree and repair in all three modes |
-| `make route`, `make finish`, `make views` | routed database, filled and sealed GDS, hand-off views |
+| `make route-global` | `5_route_global.odb`: antenna diodes at the SRAMs, global route, repair on its parasitics, row fill |
+| `make route`, `make finish`, `make views` | detailed route with antenna repair, filled and sealed GDS, hand-off views |
 | `make signoff` | the whole chip from a clean checkout, the sign-off run and the project's own checks |
 | `make ci` | the checks above |
 

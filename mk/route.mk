@@ -1,6 +1,6 @@
 # Routing, finishing and hand-off views
 
-.PHONY: route-global route finish views
+.PHONY: route-global route eco finish views
 
 # Threads for the route and finish stages (empty: the setup default)
 THREAD_COUNT ?=
@@ -17,6 +17,17 @@ route: route-global
 	  --inputs $(OUT_DIR)/5_route_global.odb $(SETUP) flow/lib/route.tcl flow/lib/route_detail.tcl \
 	  --outputs $(OUT_DIR)/6_route.odb \
 	  --command "ROUTE_STEP=detail $(OPENROAD) flow/lib/route.tcl"
+
+ECO_MODES := func shift capture
+
+eco: route
+	@$(STAMP) eco --stamp $(OUT_DIR)/.eco.stamp --log $(LOG_DIR)/6_eco.log \
+	  --inputs $(OUT_DIR)/6_route.odb constraints/shift.sdc constraints/capture.sdc $(CONSTRAINTS) \
+	    $(SETUP) $(DESIGN_DIR)/eco.tcl \
+	  --outputs $(OUT_DIR)/6_eco.odb \
+	  --command "input=6_route; for mode in $(ECO_MODES); do \
+	      ECO_MODE=\$$mode ECO_INPUT=\$$input $(OPENROAD) $(DESIGN_DIR)/eco.tcl || exit 1; input=6_eco; \
+	    done"
 
 finish: route
 	@$(STAMP) finish --stamp $(OUT_DIR)/.finish.stamp --log $(LOG_DIR)/6_finish.log \

@@ -62,5 +62,50 @@ compare unit. Placement repaired them against its own estimate, so the
 route stage now repairs slew, capacitance and func setup on the global-route
 parasitics before antenna repair.
 
-The database figures of the full pass on this floorplan follow in this
-record once ``make signoff`` has run on it.
+On this floorplan the clock tree stage (4.6 minutes) gave a latest flop at
+2.80 ns from the pad's core-side pin in func at the slow corner, 0.666 ns
+of func skew over the core flops and every SRAM clock pin within 0.134 ns
+of its capture registers, with setup and hold met in all three modes on
+placement parasitics (slow corner hold +0.052 ns in func and capture).
+
+Route stage on the clock tree database (c260cea, func mode, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Overflow
+     - Wire (m)
+     - Setup / hold (ns)
+   * - global route, five rounds (first attempt)
+     - 617
+     - 3.05
+     - -0.538 / -0.221 before repair
+   * - global route, thirty rounds
+     - 47
+     - 3.44
+     - -8.066 / -0.221 before repair
+   * - after repair of slew, capacitance (142 buffers, 86 resized) and setup
+     - 47
+     - 3.44
+     - +0.214 / -0.235
+
+The remaining overflow sits where the receive band meets the west end of
+the mask channel and at the north-west corner of the west log bank. The
+thirty rounds detour long nets around them, which costs 0.4 m of wire and
+gave 105 slew and 63 capacitance misses that repair then buffered. With 617
+overflow, each incremental update after a repair searched the overflowed
+cells again and antenna repair did not end in 10 minutes; with 47, antenna
+repair in the same session still took over 25 minutes, so antenna repair
+now runs after the detailed route in a session of its own.
+
+Two attempts stopped in legalization after repair on global routes
+(DPL-0036), with two and then three cells not placed beside the receive
+band. The route stage now releases the band's region first; the receive
+cells stay where placement put them.
+
+A variant with the log banks stacked on the east edge and the mask cluster
+on the south edge (126 um receive band) was taken through placement and the
+clock tree (worst setup slack -0.007 ns at placement, receive tree skew
+0.728 ns at the slow corner). Its global route was still in its overflow
+rounds after 10 minutes and was stopped, so it was not adopted.

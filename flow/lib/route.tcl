@@ -27,7 +27,7 @@ if {$step eq "detail"} {
   exit
 }
 
-load_stage 5_cts slow
+load_stage 5_cts {slow fast}
 source $platform_dir/setRC.tcl
 apply_dont_use
 set_signal_layers
@@ -196,6 +196,18 @@ legalize
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+global_route -start_incremental -allow_congestion
+legalize
+global_route -end_incremental -allow_congestion
+
+# Repair hold on the global routes
+# The buffers of the repair above speed up long data paths, and on the
+# signature banks' data inputs, whose hold time is 1.0 ns at the slow
+# corner, that cost up to 0.3 ns of hold (r09). Hold is repaired here in
+# func with both corners loaded; the ECO stage checks every mode on the
+# extracted wires.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint
 global_route -start_incremental -allow_congestion
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt

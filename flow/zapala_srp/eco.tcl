@@ -75,7 +75,7 @@ if {$worst_hold >= $hold_margin && ($mode ne "func" || $worst_setup >= $setup_ma
   exit
 }
 
-# Record the cells before the repair
+# Record the cells and the connections before the repair
 proc cell_states {} {
   global block
   set states [dict create]
@@ -83,6 +83,22 @@ proc cell_states {} {
     if {[[$inst getMaster] isCore]} {
       dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
+  }
+  return $states
+}
+
+proc net_states {} {
+  global block
+  set states [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set states [$net getName] [lsort $pins]
   }
   return $states
 }
@@ -96,6 +112,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental -allow_congestion
 set before [cell_states]
+set nets_before [net_states]
 if {$mode eq "func" && $worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
 }
@@ -105,7 +122,7 @@ if {$worst_hold < $hold_margin} {
 detailed_placement
 set after [cell_states]
 
-# Take the wires off every net of a new, moved or resized cell
+# Take the wires off every net whose pins changed or moved
 set touched [dict create]
 dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} {
@@ -116,6 +133,11 @@ dict for {name state} $after {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+dict for {name pins} [net_states] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
   }
 }
 set unwired 0

@@ -5,6 +5,7 @@ import argparse
 import json
 import multiprocessing
 import os
+import re
 import subprocess
 import sys
 import time
@@ -358,7 +359,14 @@ def main():
     parser.add_argument("--picture-size", type=int, default=1000)
     args = parser.parse_args()
     start = time.time()
-    workers = int(os.environ.get("THREAD_COUNT") or 1)
+    # Workers: the caller's thread count, else the setup's
+    # With one worker the metal fill took 7 to 8 minutes a layer (r09).
+    workers = os.environ.get("THREAD_COUNT")
+    if not workers:
+        match = re.search(r"^set thread_count (\d+)", open(args.setup).read(), re.M)
+        workers = match.group(1) if match else 1
+    workers = int(workers)
+    log(f"{workers} workers")
 
     # Read the routed chip with the cells' layouts
     platform, lef_files = lef_files_for(args.setup)

@@ -140,6 +140,19 @@ dict for {name pins} [net_states] {
     dict set touched $name [$block findNet $name]
   }
 }
+# The router's own wires to the SRAM pins end in a short diagonal step,
+# which it cannot read back (DRT-1010), so the SRAM nets are routed again
+# in every round too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 set unwired 0
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -140,11 +140,11 @@ dict for {name pins} [net_states] {
     dict set touched $name [$block findNet $name]
   }
 }
-# The router's own wires to the SRAM pins end in a short diagonal step,
-# which it cannot read back (DRT-1010), so the SRAM nets are routed again
-# in every round too.
+# The router's own wires to the SRAM and pad pins, which lie off its
+# track grid, end in diagonal steps that it cannot read back (DRT-1010),
+# so those nets are routed again in every round too.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

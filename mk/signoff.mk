@@ -81,9 +81,12 @@ SIGNOFF_LOG_DIR := $(CHECK_DIR)/signoff
 signoff-flow: cts views
 
 # The command exits 0 on an open or partial verdict, so its last line is read.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the
+# record check compares later runs with.
+SIGNOFF_ARGS ?=
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full 2>&1 | tee $(SIGNOFF_LOG_DIR)/signoff-verdict.txt
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/signoff-verdict.txt
 	@tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-verdict.txt | grep -q '^SIGNOFF PASS'
 
 signoff:

@@ -121,15 +121,12 @@ set macro_halo_other_edge 10.0
 set macro_edge_band 60.0
 
 # Mask cluster position
-# Its west edge sits 136 um into the core, which leaves the receive band
-# (126 um of rows) west of its halo. With 86 um, all the global-route
-# overflow left after the clock tree lay where the band meets the mask
-# channel, and the receive clock tree's nets there took detours of up to
-# 0.46 pF (r09). Between its halo and the log banks'
+# Its west edge sits 96 um into the core, which leaves the receive band
+# (86 um of rows) west of its halo. Between its halo and the log banks'
 # pin halo, a 70 um band joins the rows south-west of the cluster to the
 # logic above the log banks: with 10 um, the cells that placement put
 # there reached the rest through one gap, which overflowed by 1,357.
-set mask_cluster_west 136.0
+set mask_cluster_west 96.0
 set mask_log_gap 70.0
 
 # Routing

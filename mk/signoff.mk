@@ -18,7 +18,7 @@ GRID_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdc
 GRID_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 .PHONY: signoff signoff-flow signoff-run clock-report chain-balance tm2-spacing tm2-spacing-grid \
-  shift-ir layout-checks-bad
+  shift-ir signal-layers layout-checks-bad
 
 # Clock tree in every mode
 clock-report:
@@ -44,6 +44,12 @@ tm2-spacing-grid:
 	$(KLAYOUT_PYTHON) $(LAYOUT_CHECKS)/tm2_spacing.py --def $(CHECK_DIR)/grid.def --map $(GRID_MAP) \
 	  $(foreach lef,$(GRID_LEFS),--lef $(lef))
 
+# Signal layers of the routed chip
+# Wires and vias of signal nets stay on Metal1 to Metal5, and a port's pin
+# lies higher only on its bond pad.
+signal-layers:
+	$(PYTHON) $(LAYOUT_CHECKS)/signal_layers.py $(LAYOUT_DATABASE)
+
 # Static IR drop in shift
 shift-ir:
 	DB=$(LAYOUT_DATABASE) SCRATCH=$(CHECK_DIR)/shift_ir $(OPENROAD) $(LAYOUT_CHECKS)/shift_ir.tcl
@@ -67,6 +73,8 @@ layout-checks-bad:
 	  $(KLAYOUT_PYTHON) $(LAYOUT_CHECKS)/tm2_spacing.py --gds $(CHECK_DIR)/bad/tm2_gap_3um.gds || status=1; \
 	$(KLAYOUT_PYTHON) $(LAYOUT_CHECKS)/tm2_spacing.py --write-case $(CHECK_DIR)/bad/tm2_gap_5um.gds --gap 5 || status=1; \
 	$(KLAYOUT_PYTHON) $(LAYOUT_CHECKS)/tm2_spacing.py --gds $(CHECK_DIR)/bad/tm2_gap_5um.gds || status=1; \
+	$(EXPECT_FAILURE) signal-layers-bad $(CHECK_DIR)/bad/signal_layers.log "FAIL signal wire layers" \
+	  $(PYTHON) $(LAYOUT_CHECKS)/signal_layers.py $(LAYOUT_DATABASE) --top-layer Metal4 || status=1; \
 	$(EXPECT_FAILURE) shift-ir-bad $(CHECK_DIR)/bad/shift_ir.log "FAIL VDD drop" \
 	  env DB=$(LAYOUT_DATABASE) SCALE=4 SCRATCH=$(CHECK_DIR)/bad/shift_ir \
 	  $(OPENROAD) $(LAYOUT_CHECKS)/shift_ir.tcl || status=1; \
@@ -75,7 +83,8 @@ layout-checks-bad:
 # Full sign-off
 # The flow is rebuilt to the hand-off views first. Every later step runs
 # even when an earlier one fails, so that one run lists all the work left.
-SIGNOFF_STEPS := signoff-flow signoff-run scan-sim reset-sim clock-report tm2-spacing shift-ir chain-balance
+SIGNOFF_STEPS := signoff-flow signoff-run scan-sim reset-sim clock-report tm2-spacing shift-ir chain-balance \
+  signal-layers
 SIGNOFF_LOG_DIR := $(CHECK_DIR)/signoff
 
 signoff-flow: cts views

@@ -315,6 +315,24 @@ set dbu [$block getDbUnitsPerMicron]
 # Capture mode clocks every tree from the core clock pad, which the tree
 # builder and the balancing need.
 if {$step eq "tree"} {
+  # Release the receive band
+  # The band held the receive logic through global placement, and its cells
+  # stay where they were placed. Cells added later belong to no group, and
+  # legalization keeps them out of the band: in r09 the receive tree's
+  # buffers stood outside it, up to 540 um from their registers, and the
+  # routed tree reached 1.36 ns of slew and 0.66 ns of port skew. After
+  # repair on global routes, legalization also failed to place two or three
+  # cells beside the band (DPL-0036).
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    puts "cts: released region [$region getName]"
+    odb::dbRegion_destroy $region
+  }
   read_constraints capture
   source $::env(DESIGN_DIR)/clock.tcl
   save_stage 5_cts

@@ -34,22 +34,7 @@ set_signal_layers
 set ::clock_tree_built 1
 read_constraints func
 
-# Release the receive band
-# The band held the receive logic through global placement, and the cells
-# stay where they were placed. Cells added later belong to no group, and
-# after repair on global routes, legalization twice failed to place two or
-# three of them beside the band (DPL-0036).
 set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-  }
-  puts "route: released region [$region getName]"
-  odb::dbRegion_destroy $region
-}
 
 # Legalize, and name the cells that could not be placed
 proc legalize {} {

@@ -150,11 +150,11 @@ proc pins_except {net pattern} {
 
 set hub_exclude {^u_core\.(u_stagger|u_rx_clock_mux|u_spi_clock_mux)\.}
 set root(g0) [db_instance [insert_buffer -buffer_cell $split_cell -load_pins [pins_except $core_clock_net $hub_exclude] \
-  -location [list [expr {[lindex $hub 0] + 20.0}] [lindex $hub 1]] -buffer_name clock_g0_split -net_name clock_g0]]
+  -location [list [expr {[lindex $hub 0] + 20.0}] [lindex $hub 1]] -buffer_name clock_g0_split -net_name clock_g0_net]]
 
 # Split the group 1 sinks from the late inverter and the group 3 mux
 set root(g1) [db_instance [insert_buffer -buffer_cell $split_cell -load_pins [pins_except $group_net(g1) $stagger_pattern] \
-  -location [list [expr {[lindex $hub 0] + 20.0}] [expr {[lindex $hub 1] + 7.56}]] -buffer_name clock_g1_split -net_name clock_g1]]
+  -location [list [expr {[lindex $hub 0] + 20.0}] [expr {[lindex $hub 1] + 7.56}]] -buffer_name clock_g1_split -net_name clock_g1_net]]
 set tree_net(g0) [[$root(g0) findITerm X] getNet]
 set tree_net(g1) [[$root(g1) findITerm X] getNet]
 set tree_net(g2) $group_net(g2)
@@ -436,14 +436,14 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       if {$points eq ""} {
         set inst [db_instance [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-          -location $location -buffer_name clock_${group}_leaf -net_name clock_${group}_leaf]]
+          -location $location -buffer_name clock_${group}_leaf -net_name clock_${group}_leaf_net]]
         lappend balance_cells $inst
         set points [list [sta_pin [$inst findITerm A]]]
         set deficit [expr {$deficit - 0.15}]
       }
       if {$deficit >= 0.14} {
         lappend balance_cells [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] -load_pins $points \
-          -location $location -buffer_name clock_${group}_leaf -net_name clock_${group}_leaf]]
+          -location $location -buffer_name clock_${group}_leaf -net_name clock_${group}_leaf_net]]
       }
       incr inserted
     }
@@ -480,7 +480,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set location [instance_center [lindex [dict get $group_branch $group] 0]]
     set inst [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] -load_pins $delay_point($group) \
-      -location $location -buffer_name clock_${group}_delay -net_name clock_${group}_delay]]
+      -location $location -buffer_name clock_${group}_delay -net_name clock_${group}_delay_net]]
     lappend balance_cells $inst
     set delay_point($group) [list [sta_pin [$inst findITerm A]]]
     set changed 1
@@ -535,7 +535,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set location [instance_center $driver]
       }
       lappend balance_cells [db_instance [insert_buffer -buffer_cell [delay_cell_for [expr {$middle - $macro_time}]] \
-        -load_pins [list $point] -location $location -buffer_name clock_sram_delay -net_name clock_sram_delay]]
+        -load_pins [list $point] -location $location -buffer_name clock_sram_delay -net_name clock_sram_delay_net]]
     } else {
       set leaves {}
       foreach pin $capture {
@@ -547,7 +547,7 @@ for {set round 1} {$round <= 4} {incr round} {
       dict for {net loads} $leaves {
         set location [instance_center [db_instance [get_cells -of_objects [lindex $loads 0]]]]
         lappend balance_cells [db_instance [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-          -buffer_name clock_capture_delay -net_name clock_capture_delay]]
+          -buffer_name clock_capture_delay -net_name clock_capture_delay_net]]
       }
     }
     set changed 1
@@ -629,7 +629,7 @@ foreach group {rx spi} {
     }
     lappend balance_cells [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] \
       -load_pins [list [sta_pin [$mux findITerm A1]]] -location [instance_center $mux] \
-      -buffer_name clock_${group}_delay -net_name clock_${group}_delay]]
+      -buffer_name clock_${group}_delay -net_name clock_${group}_delay_net]]
     settle
   }
 }
@@ -655,7 +655,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set cell [expr {$deficit > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
       set location [instance_center [db_instance [get_cells -of_objects [lindex $loads 0]]]]
       lappend balance_cells [db_instance [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name clock_port_delay -net_name clock_port_delay]]
+        -buffer_name clock_port_delay -net_name clock_port_delay_net]]
       incr delayed
     }
   }

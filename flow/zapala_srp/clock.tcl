@@ -261,6 +261,74 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] -buf_list $tree_cells -roo
   -distance_between_buffers 450 -apply_ndr none
 detailed_placement
 
+# Split tree nets over the fanout limit
+# The builder gave the roots of four gated trees 16 to 32 loads (the SPI
+# tree, the signature save clock and the two signature capture clocks),
+# against the Liberty limit of 8. Their loads are split in x and y into
+# groups of at most 8, each behind a buffer at the group's centre, so the
+# root drives at most 4. The balancing below lines the new level up.
+proc split_over_fanout {cell limit} {
+  global block
+  set split 0
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend candidates $net
+    }
+  }
+  foreach net $candidates {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    if {![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    # Sort by x, cut into columns, sort each column by y, cut into groups
+    set points {}
+    foreach iterm $loads {
+      lassign [instance_center [$iterm getInst]] x y
+      lappend points [list $x $y $iterm]
+    }
+    set points [lsort -real -index 0 $points]
+    set groups [expr {int(ceil([llength $points] / double($limit)))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {int(ceil([llength $points] / double($columns)))}]
+    for {set c 0} {$c < $columns} {incr c} {
+      set column [lsort -real -index 1 [lrange $points [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]]
+      for {set start 0} {$start < [llength $column]} {incr start $limit} {
+        set members [lrange $column $start [expr {$start + $limit - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach member $members {
+          lassign $member x y iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [sta_pin $iterm]
+        }
+        set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [clear_of_macros $location] \
+          -buffer_name clock_split -net_name clock_split_net
+        incr split
+      }
+    }
+    puts "clock: split [llength $loads] loads of [$net getName] under $groups buffers"
+  }
+  return $split
+}
+if {[split_over_fanout $tree_root_cell 8] > 0} {
+  detailed_placement
+}
+
 # Double width and spacing on the trunk and branches
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $ndr_nets {

@@ -894,3 +894,12 @@ flops at crossings. With about 4,860 scan flops (estimate) each chain holds
 about 1,215, so the longest and shortest chain may differ by about 24 flops.
 The chain script reports the length, the crossings and the group of each head
 and tail.
+
+RTL freeze
+==========
+
+The RTL under ``rtl/`` is frozen from the first sign-off run of the routed
+chip (runs r09 and r10 in the project's run records). The bench passes on it
+with 99.8% line and 98.9% branch coverage in CI. A later RTL change needs a
+reason from a report, a review row or a failing test, named in its commit
+and in the run record of the run that shows its effect.

@@ -20,11 +20,17 @@ KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 FILL_DATATYPE = 22
 
 # Front-end fill
-# Squares of Activ and bars of GatPoly, each on its own grid and both only
-# outside the cells. Like the kit's own fill, the two grids may overlap.
+# Squares of Activ with two bars of GatPoly across each, all on one 5 um
+# grid and only outside the cells. Each bar overhangs its square by 0.19 um
+# on both ends (GFil.j asks for 0.18 where the two overlap) and lies inside
+# it in y, and bars keep 0.82 um apart across the grid and 0.8 um within a
+# square (GFil.c: 0.8). In r09 the two layers stood on grids of their own,
+# 0.4 um apart in x, and the kit's deck found 97,904 GFil.c and 206,460
+# GFil.j markers. Entries: name, layer, size, step, offset.
 FRONT_END_FILL = [
-    ("Activ", 1, (4.0, 4.0), (5.0, 5.0)),
-    ("GatPoly", 5, (4.6, 1.6), (5.0, 2.5)),
+    ("Activ", 1, (3.8, 3.8), (5.0, 5.0), (0.0, 0.0)),
+    ("GatPoly", 5, (4.18, 1.4), (5.0, 5.0), (-0.19, 0.1)),
+    ("GatPoly", 5, (4.18, 1.4), (5.0, 5.0), (-0.19, 2.3)),
 ]
 FRONT_END_SPACE = 1.5
 
@@ -171,10 +177,14 @@ def fill_tile(task):
     margin = micron(12.0, layout)
     keepout = tile_keepout(box.enlarged(margin, margin), sources)
     results = []
-    for width, height, step_x, step_y, space in patterns:
+    for pattern in patterns:
+        width, height, step_x, step_y, space = pattern[:5]
+        offset_x, offset_y = pattern[5] if len(pattern) > 5 else (0.0, 0.0)
         width, height = micron(width, layout), micron(height, layout)
         step_x, step_y = micron(step_x, layout), micron(step_y, layout)
-        # Candidates whose lower-left corner lies in the tile, on a global grid
+        offset_x, offset_y = micron(offset_x, layout), micron(offset_y, layout)
+        # Candidates whose grid point lies in the tile, on a global grid,
+        # each shifted by the pattern's offset from its grid point
         candidates = db.Region()
         candidates.merged_semantics = False
         x_start = -(-box.left // step_x) * step_x
@@ -182,7 +192,7 @@ def fill_tile(task):
         while y < box.top:
             x = x_start
             while x < box.right:
-                candidates.insert(db.Box(x, y, x + width, y + height))
+                candidates.insert(db.Box(x + offset_x, y + offset_y, x + offset_x + width, y + offset_y + height))
                 x += step_x
             y += step_y
         chosen = candidates.inside(inner).not_interacting(keepout)
@@ -232,8 +242,8 @@ def fill_front_end(layout, top, inner, workers):
         ("layer", (1, NO_FILL_DATATYPE), FRONT_END_SPACE),
         ("layer", (5, NO_FILL_DATATYPE), FRONT_END_SPACE),
     ]
-    for name, gds_layer, (width, height), (step_x, step_y) in FRONT_END_FILL:
-        boxes = fill_tiled(layout, top, inner, [(width, height, step_x, step_y, 0.0)], sources, workers)
+    for name, gds_layer, (width, height), (step_x, step_y), offset in FRONT_END_FILL:
+        boxes = fill_tiled(layout, top, inner, [(width, height, step_x, step_y, 0.0, offset)], sources, workers)
         count = insert_boxes(top, layout.layer(gds_layer, FILL_DATATYPE), boxes[0])
         log(f"{name}: {count} fill shapes")
 

@@ -109,3 +109,59 @@ on the south edge (126 um receive band) was taken through placement and the
 clock tree (worst setup slack -0.007 ns at placement, receive tree skew
 0.728 ns at the slow corner). Its global route was still in its overflow
 rounds after 10 minutes and was stopped, so it was not adopted.
+
+Sign-off run of the first routed chip
+-------------------------------------
+
+The detailed route of this database (commit b36d270) took 15 minutes at
+eight threads and ended with 0 router violations and 0 antenna nets. Fill,
+seal ring and GDS took 21 minutes, most of it in the metal fill on one
+worker. ``make signoff`` then ran ``signoff run`` on it (all checks, every
+mode and corner); its own checks did not run, because the make was stopped
+while a second run was started. The sign-off run ended SIGNOFF FAIL with 16
+checks passed, among them lvs (24 of 24), antenna, grid, placement, macros,
+corners, sdc, exceptions, constrained, bench, coverage and mutants, and
+these misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause found
+   * - gatesim, equiv, rtl, structure, crossings, power, ir, parasitics
+     - error: the final netlist does not build
+     - 520 clock buffers had the name of their own output net
+       (``clock_g0_leaf15304`` and others), from the names given to
+       ``insert_buffer`` in the clock tree script
+   * - drc
+     - 3 of 8: 97,904 GFil.c, 206,460 GFil.j, one window each of M2Fil.h
+       and M3Fil.h (800 um window at 1,600, 1,200 um), one pSD.k
+     - GatPoly fill bars 0.4 um apart in x, on a grid independent of the
+       Activ fill squares that they crossed
+   * - slack
+     - hold -0.457 ns (fast, func and shift), -1.072 ns (slow, capture);
+       setup met
+     - receive tree buffers kept out of the receive band by legalization,
+       up to 540 um from their registers; repair on global routes sped up
+       the signature banks' data inputs (hold time 1.0 ns at slow)
+   * - clocks
+     - 13 of 21: clock slew 1.358 ns at 34 receive-side pins; receive port
+       skew 0.663 ns (limit 0.5); shift status port skew 0.615 ns and
+       capture port skew 0.826 ns (limit 0.6)
+     - the same receive tree
+   * - electrical
+     - 4 of 28: slew 4.42 ns on scan enable pins of the receive FIFO, 422 fF
+       on ``u_core.u_host.fail_limit[11]_reg/Q``, fanout 32 at the roots of
+       the SPI, save and signature capture clock trees
+     - receive band as above; the tree builder's roots of four gated trees
+   * - routing
+     - 5 of 6: top_layer, 64 nets above Metal5
+     - the ports' pin shapes on the bond pads' TopMetal2, which the check
+       counts as signal nets
+   * - record
+     - error: no runs/signoff.csv
+     - not yet recorded
+
+Figures of this run: setup slack +0.011 ns, hold slack -1.072 ns, wire
+2.695 m, cell area 593,690 um2, core 3.40 mm2, die 6.61 mm2.

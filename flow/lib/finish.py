@@ -45,7 +45,14 @@ TOP_METAL_SPACE = 5.0
 # Metal1 and Metal2 carry the cell pins and most short wires, and with the
 # platform's spaces they stayed under the 35% global minimum. Their fill
 # keeps 0.6 um to drawn metal (MFil.c asks for 0.42 um) and to other fill.
-CLOSE_FILL_SPACE = {"Metal1": 0.6, "Metal2": 0.6}
+CLOSE_FILL_SPACE = {"Metal1": 0.6, "Metal2": 0.6, "Metal3": 0.6}
+
+# Metal2 and Metal3 also take 1 um squares where nothing larger fits. In
+# r09 the 800 um window over the logic beside the mask cluster's eastern
+# banks held 22.4% Metal2 and 23.1% Metal3, under the 25% of M2Fil.h and
+# M3Fil.h, because the banks' own metal counts little there.
+TINY_METAL = (1.0, 0.5)
+TINY_FILL_LAYERS = ("Metal2", "Metal3")
 
 # Exclusion layers
 TRANS = (26, 0)
@@ -276,6 +283,11 @@ def fill_metal(layout, top, inner, name, rule, gds_layer, blocked, workers):
         size, small_space = SMALL_METAL
         sources.append(("layer", (gds_layer, FILL_DATATYPE), space))
         boxes = fill_tiled(layout, top, inner, [(size, size, size + small_space, size + small_space, 0.0)],
+                           sources, workers)
+        count += insert_boxes(top, index, boxes[0])
+    if name in TINY_FILL_LAYERS:
+        size, tiny_space = TINY_METAL
+        boxes = fill_tiled(layout, top, inner, [(size, size, size + tiny_space, size + tiny_space, 0.0)],
                            sources, workers)
         count += insert_boxes(top, index, boxes[0])
     log(f"{name}: {count} fill shapes")

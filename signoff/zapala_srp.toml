@@ -91,13 +91,13 @@ reason = "scan flops and chains are inserted after synthesis and are compared in
 # Receive crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.write_binary[3]_reg", "u_core.u_rx_fifo.enable_ack_rx", "u_core.rx_clear", "u_core.u_rx_fifo.overflow_rx"]
-reason = "Gray write pointer (its top bit is the binary pointer's, which synthesis keeps as one register), port acknowledge, receive reset acknowledge and overflow flag, each through a two-flop synchronizer into the core"
+from = ["u_core.u_rx_fifo.u_write_pointer_sync.d[*]_reg", "u_core.u_rx_fifo.enable_ack_rx", "u_core.rx_clear", "u_core.u_rx_fifo.overflow_rx"]
+reason = "Gray write pointer (its register takes the name of the synchronizer's input), port acknowledge, receive reset acknowledge and overflow flag, each through a two-flop synchronizer into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rx_fifo.read_gray", "u_core.u_rx_fifo.read_binary[3]_reg", "u_core.rx_enable", "u_core.rx_reset_req"]
-reason = "Gray read pointer (its top bit is the binary pointer's, which synthesis keeps as one register), port enable and receive reset request, each through a two-flop synchronizer into rx_clk"
+from = ["u_core.u_rx_fifo.read_gray", "u_core.u_rx_fifo.read_binary[3]_reg", "u_core.rx_enable", "u_core.rx_reset_req", "u_core.u_rx_fifo.rx_overflow_reg"]
+reason = "Gray read pointer (its top bit is the binary pointer's, which synthesis keeps as one register), port enable, receive reset request and the core's overflow flag (the overflow acknowledge), each through a two-flop synchronizer into rx_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -137,9 +137,3 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and rst_n is held high while the core clock runs"
-
-# Lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan stitching puts a lockup latch where a chain passes into a later rising shift group, for half a shift period of hold margin"

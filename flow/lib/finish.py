@@ -44,14 +44,17 @@ TOP_METAL_SPACE = 5.0
 
 # Metal1 and Metal2 carry the cell pins and most short wires, and with the
 # platform's spaces they stayed under the 35% global minimum. Their fill
-# keeps 0.6 um to drawn metal (MFil.c asks for 0.42 um) and to other fill.
-CLOSE_FILL_SPACE = {"Metal1": 0.6, "Metal2": 0.6, "Metal3": 0.6}
+# keeps 0.6 um (Metal1) and 0.45 um (Metal2) to drawn metal and to other
+# fill (MFil.c asks for 0.42 um, MFil.b for 0.42 um), Metal3's 0.6 um.
+CLOSE_FILL_SPACE = {"Metal1": 0.6, "Metal2": 0.45, "Metal3": 0.6}
 
 # Metal2 and Metal3 also take 1 um squares where nothing larger fits. In
 # r09 the 800 um window over the logic beside the mask cluster's eastern
 # banks held 22.4% Metal2 and 23.1% Metal3, under the 25% of M2Fil.h and
-# M3Fil.h, because the banks' own metal counts little there.
-TINY_METAL = (1.0, 0.5)
+# M3Fil.h, because the banks' own metal counts little there. With 0.6 um
+# spaces on Metal2 that window held 24.1%, with 0.45 um 26.1% (Metal3
+# 27.8%), measured on the r10 layout.
+TINY_METAL = (1.0, 0.45)
 TINY_FILL_LAYERS = ("Metal2", "Metal3")
 
 # Exclusion layers

@@ -180,7 +180,9 @@ global_route -start_incremental -allow_congestion
 legalize
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+# The margin covers the difference to the extracted wires: in r10 the
+# worst setup path read +0.148 ns here and -0.137 ns at sign-off.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint
 global_route -start_incremental -allow_congestion
 legalize
 global_route -end_incremental -allow_congestion
@@ -189,10 +191,11 @@ global_route -end_incremental -allow_congestion
 # The buffers of the repair above speed up long data paths, and on the
 # signature banks' data inputs, whose hold time is 1.0 ns at the slow
 # corner, that cost up to 0.3 ns of hold (r09). Hold is repaired here in
-# func with both corners loaded; the ECO stage checks every mode on the
-# extracted wires.
+# func with both corners loaded. The margin covers the difference to the
+# extracted wires: in r10 the worst hold read +0.096 ns here and -0.192 ns
+# at sign-off (fast corner).
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint
+repair_timing -hold -hold_margin 0.35 -max_buffer_percent 10 -match_cell_footprint
 global_route -start_incremental -allow_congestion
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt

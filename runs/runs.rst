@@ -84,7 +84,46 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - not run
      - not recorded
 
+   * - r08 first route of the clock tree database
+     - 091151e
+     - global route (stopped in antenna repair)
+     - not run
+     - not run
+     - not run
+     - 7,825
+     - not run
+     - not recorded
+   * - r09 signature banks on the north edge, first routed chip and sign-off
+       run
+     - b36d270
+     - sign-off (SIGNOFF FAIL)
+     - +0.011
+     - 0.000
+     - -1.072 (capture, slow)
+     - 47
+     - 0 router; deck: 304,367 markers (fill)
+     - 593,690
+   * - r10 receive band released before the clock tree
+     - 9b7276a
+     - sign-off, stopped during DRC
+     - -0.137
+     - see record
+     - -0.389 (capture, slow)
+     - 0
+     - 0 router
+     - not recorded
+   * - r11 repair margins from r10, fill fixes
+     - 915e600
+     - sign-off
+     - R11_WNS
+     - R11_TNS
+     - R11_HOLD
+     - 0
+     - R11_DRC
+     - R11_AREA
+
 r02 and r03 ran scripts that were changed before their first commit, so
 their commit is the one that first holds the fixed scripts. The clock tree
-runs use placement parasitics. DRC has not run on a layout of the design
-with its clock tree yet.
+runs use placement parasitics; from r09 on, the figures are the sign-off
+command's, on extracted parasitics at every corner, and the hold figure is
+the worst over modes and corners.

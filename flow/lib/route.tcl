@@ -198,6 +198,21 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.35 -max_buffer_percent 10 -match_cell_footprint
 global_route -start_incremental -allow_congestion
 legalize
+global_route -end_incremental -allow_congestion
+
+# Repair slew, capacitance and setup again after the hold buffers
+# In r11 the hold buffers loaded nets that were within their limits before:
+# 159 pins over the slew limit and up to 767 fF at sign-off, and setup
+# fell from +0.148 ns to -0.046 ns here.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+global_route -start_incremental -allow_congestion
+legalize
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint
+global_route -start_incremental -allow_congestion
+legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 # Report timing on the global routes

@@ -191,11 +191,14 @@ global_route -end_incremental -allow_congestion
 # The buffers of the repair above speed up long data paths, and on the
 # signature banks' data inputs, whose hold time is 1.0 ns at the slow
 # corner, that cost up to 0.3 ns of hold (r09). Hold is repaired here in
-# func with both corners loaded. The margin covers the difference to the
-# extracted wires: in r10 the worst hold read +0.096 ns here and -0.192 ns
-# at sign-off (fast corner).
+# func with both corners loaded. A margin of 0.35 ns, meant to cover the
+# difference to the extracted wires (r10: +0.096 ns here, -0.192 ns at
+# sign-off), found 7,014 endpoints under it and put 6,252 delay cells into
+# the netlist (r11); in simulation, with the delay cell model's 0.5 ns
+# each, every SPI transfer of the workload then failed. The margin stays
+# at 0.1 ns, and the hold that the extraction loses is listed as a miss.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.35 -max_buffer_percent 10 -match_cell_footprint
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint
 global_route -start_incremental -allow_congestion
 legalize
 global_route -end_incremental -allow_congestion
@@ -203,7 +206,8 @@ global_route -end_incremental -allow_congestion
 # Repair slew, capacitance and setup again after the hold buffers
 # In r11 the hold buffers loaded nets that were within their limits before:
 # 159 pins over the slew limit and up to 767 fF at sign-off, and setup
-# fell from +0.148 ns to -0.046 ns here.
+# fell from +0.148 ns to -0.046 ns here. In r10, with fewer hold buffers,
+# 6 pins were over the slew limit and 15 over the capacitance limit.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 global_route -start_incremental -allow_congestion

@@ -899,7 +899,7 @@ RTL freeze
 ==========
 
 The RTL under ``rtl/`` is frozen from the first sign-off run of the routed
-chip (runs r09 and r10 in the project's run records). The bench passes on it
+chip (runs r09 to r13 in the project's run records). The bench passes on it
 with 99.8% line and 98.9% branch coverage in CI. A later RTL change needs a
 reason from a report, a review row or a failing test, named in its commit
 and in the run record of the run that shows its effect.

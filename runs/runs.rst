@@ -112,15 +112,24 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 0
      - 0 router
      - not recorded
-   * - r11 repair margins from r10, fill fixes
+   * - r11 repair margins of 0.3 and 0.35 ns, fill fixes
      - 915e600
-     - sign-off
-     - R11_WNS
-     - R11_TNS
-     - R11_HOLD
+     - sign-off (SIGNOFF FAIL)
+     - -0.697 (capture)
+     - see record
+     - -0.352 (capture, slow)
      - 0
-     - R11_DRC
-     - R11_AREA
+     - 0 router; deck: 1 (pSD.k)
+     - 681,605
+   * - r13 hold margin 0.1 ns, repairs after hold
+     - e35c093
+     - sign-off (SIGNOFF FAIL), run of record
+     - -0.135
+     - see record
+     - -0.394 (capture, slow)
+     - 0
+     - 0 router; deck: 2 (pSD.b, pSD.k)
+     - 591,852
 
 r02 and r03 ran scripts that were changed before their first commit, so
 their commit is the one that first holds the fixed scripts. The clock tree

@@ -39,7 +39,7 @@ equiv, rtl, structure, crossings, placement, macros, grid, power, ir, lvs
 Failed, each listed in ``signoff/pending``: slack (setup -0.135 ns func,
 -0.023 ns capture; hold -0.191 ns fast, -0.394 ns capture slow), electrical
 (6 slew and 14 capacitance pins), clocks (clock slew 168.6 ps at 8 pins),
-antenna (one net, ratio 238), drc (one pSD.b, one pSD.k), gatesim (the
+antenna (one net, ratio 238), drc (one pSD.b where the fill alignment leaves one empty site beside a buffer, one pSD.k at two lone one-site fill cells), gatesim (the
 shift run on the final netlist), routing (top_layer, the port pins on the
 bond pads).
 

@@ -136,7 +136,7 @@ Open (each with its figure in `signoff/pending`):
 - Slew over the limit at 6 pins and capacitance at 14 (at most 391.5 fF),
   clock slew of 168.6 ps at 8 receive register pins at the typical corner,
   and one antenna net (ratio 238 against 200) after two repair rounds.
-- The kit's deck finds one pSD.b marker at 1,839.99, 1,050.84 um and one pSD.k marker at 1,710.48, 786.24 um (in the 20 um gap between the log banks); their causes were not traced.
+- The kit's deck finds one pSD.b marker at 1,839.99, 1,050.84 um, where the finish stage's fill alignment leaves one empty site beside a buffer, and one pSD.k marker at 1,710.48, 786.24 um, where two lone one-site fill cells fill a row piece one site wide beside the log banks' halos.
 - The bench's shift run fails on the final netlist: it drives functional
   traffic with `scan_en` high, which the scan-inserted netlist answers by
   shifting its chains, and the SRAM enables then write whatever the chains

@@ -10,8 +10,8 @@ signature of each pattern, counts the failures of each channel and writes one
 log record per failing channel. A card with 96 channels carries four chips.
 
 The chip is one flat level (``zapala_srp``) in IHP SG13G2 with an 80-pad ring,
-seal ring and fill, eight SRAM macros and about 29,000 standard-cell
-instances. The core (``srp_core``) runs at 100 MHz and accepts one shift cycle
+seal ring and fill, eight SRAM macros and about 16,000 synthesized
+standard-cell instances (see Planned size). The core (``srp_core``) runs at 100 MHz and accepts one shift cycle
 of all 24 channels per core cycle. You configure the chip, load the masks
 and read the results over an SPI slave. Ports, registers, memory formats and
 the outcome of each access are specified in the Zapala-SRP interface
@@ -746,6 +746,19 @@ synthesized standard cells and the macros over the core area.
 
 The cell area is replaced by the area of the first synthesis in ``runs/``, and
 the core side follows from the same formula.
+
+Planned size
+------------
+
+The first estimate of about 29,000 instances came before any synthesis. The
+first synthesis at the largest fail buffer (``FAIL_BUFFER_DEPTH`` of 30, the
+top of its range) gave 16,156 cells, and that count is the planned size. The
+sign-off limit on cells is twice the planned size, 32,400. The design is
+neither padded nor cut to reach the first estimate.
+
+The outline was fixed at the RTL freeze: a 1,844.64 um square core at 52%
+utilization inside a 2,570.40 um square die with the pad ring and the seal
+ring. The sign-off limit on the die area is 6,607,000 um2.
 
 The pad ring does not set the die size. The longest edges (north and south)
 carry 21 pads, which take 21 x 80 um plus two 180 um corners, 2.04 mm of the

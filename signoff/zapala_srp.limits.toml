@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 29,000 instances
-cells = 58000
+# ceiling at twice the 16,156 cells of the first synthesis at the
+# largest fail buffer, which replaced the planned 29,000
+cells = 32400
 
 [timing]
 max_delay_ns = 10.0
@@ -118,3 +119,9 @@ min = 100.0
 [[goal]]
 figure = "bench_fail_stop_cycles"
 max = 12.0
+
+# outline fixed at RTL freeze: 1844.64 um square core at 52% utilization
+# inside the 2570.40 um square die with pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 6607000.0

@@ -305,7 +305,7 @@ if {$step eq "tree"} {
 } else {
   load_stage 5_cts {slow fast}
 }
-source $platform_dir/setRC.tcl
+source $rc_file
 apply_dont_use
 set_signal_layers
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_place slow
-source $platform_dir/setRC.tcl
+source $rc_file
 apply_dont_use
 set_signal_layers
 read_constraints func

@@ -21,14 +21,14 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 if {$step eq "detail"} {
   load_stage 5_route_global slow
-  source $platform_dir/setRC.tcl
+  source $rc_file
   set_signal_layers
   source [file join $flow_lib_dir route_detail.tcl]
   exit
 }
 
 load_stage 5_cts {slow fast}
-source $platform_dir/setRC.tcl
+source $rc_file
 apply_dont_use
 set_signal_layers
 set ::clock_tree_built 1

@@ -19,7 +19,7 @@ set view_dir $out_dir/views
 file mkdir $view_dir
 
 load_stage 6_final $corner
-source $platform_dir/setRC.tcl
+source $rc_file
 set ::clock_tree_built 1
 read_constraints $mode
 

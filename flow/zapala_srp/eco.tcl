@@ -24,7 +24,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set stage_start [clock seconds]
 
 load_stage $input {slow fast}
-source $platform_dir/setRC.tcl
+source $rc_file
 apply_dont_use
 set_signal_layers
 set ::clock_tree_built 1

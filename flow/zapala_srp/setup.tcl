@@ -10,6 +10,9 @@ set stdcell_lib_dir $kit_dir/sg13g2_stdcell/lib
 set io_lib_dir $kit_dir/sg13g2_io/lib
 set sram_dir $kit_dir/sg13g2_sram
 
+# Wire parasitics for placement, clock tree and global-route estimates
+set rc_file $platform_dir/setRC.tcl
+
 # Memories
 # Both views come from the kit's SRAM folder, because the platform folder
 # lacks the 1024x32 macro.

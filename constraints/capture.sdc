@@ -21,10 +21,13 @@ source [file join [file dirname [info script]] common.sdc]
 # The receive and MOSI pins feed their input registers, which run on the
 # core clock in test mode. spi_cs_n reaches nothing, since the frame reset
 # takes rst_n in test mode.
-set_input_delay -clock clk_core -max 4.5 $receive_inputs
-set_input_delay -clock clk_core -min 1.0 $receive_inputs
-set_input_delay -clock clk_core -max 4.5 [get_ports spi_mosi]
-set_input_delay -clock clk_core -min 1.0 [get_ports spi_mosi]
+# The tester drives them 5 to 8 ns after the clk_core edge at its pin, so
+# that no input changes while the edge is still on its way to the receive
+# registers (3.4 ns at the slow corner).
+set_input_delay -clock clk_core -max 8.0 $receive_inputs
+set_input_delay -clock clk_core -min 5.0 $receive_inputs
+set_input_delay -clock clk_core -max 8.0 [get_ports spi_mosi]
+set_input_delay -clock clk_core -min 5.0 [get_ports spi_mosi]
 
 # Result outputs
 set_output_delay -clock clk_core -max 8.0 $result_outputs

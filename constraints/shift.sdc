@@ -17,13 +17,15 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 
 # Scan inputs
-# Chain k enters on rx_exp[k]. Every data input keeps the receive window,
-# against the core clock at its pad. Only the scan inputs reach a timed pin
-# in shift.
-set_input_delay -clock clk_core -max 4.5 $receive_inputs
-set_input_delay -clock clk_core -min 1.0 $receive_inputs
-set_input_delay -clock clk_core -max 4.5 [get_ports spi_mosi]
-set_input_delay -clock clk_core -min 1.0 [get_ports spi_mosi]
+# Chain k enters on rx_exp[k]. Every data input is timed against the core
+# clock at its pad. Only the scan inputs reach a timed pin in shift.
+# The tester drives them 5 to 8 ns after the clk_core edge at its pin, so
+# that no input changes while the edge is still on its way to the receive
+# registers (3.4 ns at the slow corner).
+set_input_delay -clock clk_core -max 8.0 $receive_inputs
+set_input_delay -clock clk_core -min 5.0 $receive_inputs
+set_input_delay -clock clk_core -max 8.0 [get_ports spi_mosi]
+set_input_delay -clock clk_core -min 5.0 [get_ports spi_mosi]
 
 # Scan outputs and fail-stop
 # Chain k leaves on status[k]. The test period is 20 ns, so the 12 ns

@@ -548,6 +548,30 @@ clock whatever GATE is. The shift constraints therefore cut paths that end at
 a scan flop's D pin or a clock gate's GATE pin. Scan paths, lockup latches and
 the scan ports stay timed.
 
+Tester timing
+-------------
+
+In shift and capture the tester runs ``clk_core`` at 50 MHz (20 ns cycle,
+rising at 0 ns and falling at 10 ns at the pin) and times every other pin
+against that edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Tester timing
+   * - ``rx_*``, ``spi_mosi``
+     - driven from 5.0 ns after the rising edge, settled by 8.0 ns
+   * - ``status``, ``fail_stop``, ``spi_miso``
+     - strobed 12 ns after the rising edge (8 ns before the next one)
+
+The inputs change a quarter cycle after the edge because the edge reaches the
+receive registers up to 3.4 ns after the pin at the slow corner (run r13, in
+capture), through the pad, the clock trunk and the test branch of the receive
+clock mux. An input that changed earlier could race that edge. From 8.0 ns the
+next edge leaves 12 ns for the pad, the wire and setup.
+
 Chains
 ------
 

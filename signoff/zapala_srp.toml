@@ -55,18 +55,19 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024
 models = ["tb/sg13g2_dlygate4sd3_1.v"]
 
 # Test-mode port budgets
-# The specification times the receive and SPI pins in func only. In shift
-# and capture the tester drives every data input in the receive window and
-# strobes MISO like the other outputs, all against clk_core.
+# The locked limits time the receive and SPI pins in func only. In shift
+# and capture the tester drives every data input 5 to 8 ns after the
+# clk_core edge at its pin and strobes MISO like the other outputs, as the
+# specification's tester timing gives.
 [[timing.port]]
 name = "rx_*"
 modes = ["shift", "capture"]
-input_ns = [1.0, 4.5]
+input_ns = [5.0, 8.0]
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["shift", "capture"]
-input_ns = [1.0, 4.5]
+input_ns = [5.0, 8.0]
 
 [[timing.port]]
 name = "spi_miso"

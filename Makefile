@@ -15,6 +15,8 @@ export RTL_FILES
 # Stages run again only when the content of an input changes
 STAMP := $(PYTHON) flow/lib/stamp.py
 SETUP := $(DESIGN_DIR)/setup.tcl flow/lib/common.tcl flow/lib/stamp.py
+# Wire parasitics, read from placement on
+RC := $(DESIGN_DIR)/rc.tcl
 CONSTRAINTS := constraints/func.sdc constraints/common.sdc
 
 .PHONY: synth floorplan place groute image clean
@@ -35,7 +37,7 @@ floorplan: synth
 
 place: floorplan
 	@$(STAMP) place --stamp $(OUT_DIR)/.place.stamp --log $(LOG_DIR)/3_place.log \
-	  --inputs $(OUT_DIR)/2_floorplan.odb $(CONSTRAINTS) $(SETUP) flow/lib/place.tcl flow/lib/scan.tcl \
+	  --inputs $(OUT_DIR)/2_floorplan.odb $(CONSTRAINTS) $(SETUP) $(RC) flow/lib/place.tcl flow/lib/scan.tcl \
 	  --outputs $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place.def \
 	  --command "$(OPENROAD) flow/lib/place.tcl"
 	@$(MAKE) --no-print-directory image
@@ -49,7 +51,7 @@ image:
 
 groute: place
 	@$(STAMP) groute --stamp $(OUT_DIR)/.groute.stamp --log $(LOG_DIR)/4_groute.log \
-	  --inputs $(OUT_DIR)/3_place.odb $(CONSTRAINTS) $(SETUP) flow/lib/groute.tcl \
+	  --inputs $(OUT_DIR)/3_place.odb $(CONSTRAINTS) $(SETUP) $(RC) flow/lib/groute.tcl \
 	  --outputs $(OUT_DIR)/4_groute.odb \
 	  --command "$(OPENROAD) flow/lib/groute.tcl"
 

@@ -8,13 +8,13 @@ export THREAD_COUNT
 
 route-global: cts
 	@$(STAMP) route-global --stamp $(OUT_DIR)/.route_global.stamp --log $(LOG_DIR)/5_route_global.log \
-	  --inputs $(OUT_DIR)/5_cts.odb $(CONSTRAINTS) $(SETUP) flow/lib/route.tcl \
+	  --inputs $(OUT_DIR)/5_cts.odb $(CONSTRAINTS) $(SETUP) $(RC) flow/lib/route.tcl \
 	  --outputs $(OUT_DIR)/5_route_global.odb \
 	  --command "ROUTE_STEP=global $(OPENROAD) flow/lib/route.tcl"
 
 route: route-global
 	@$(STAMP) route --stamp $(OUT_DIR)/.route.stamp --log $(LOG_DIR)/5_route.log \
-	  --inputs $(OUT_DIR)/5_route_global.odb $(SETUP) flow/lib/route.tcl flow/lib/route_detail.tcl \
+	  --inputs $(OUT_DIR)/5_route_global.odb $(SETUP) $(RC) flow/lib/route.tcl flow/lib/route_detail.tcl \
 	  --outputs $(OUT_DIR)/6_route.odb \
 	  --command "ROUTE_STEP=detail $(OPENROAD) flow/lib/route.tcl"
 
@@ -23,7 +23,7 @@ ECO_MODES := func shift capture
 eco: route
 	@$(STAMP) eco --stamp $(OUT_DIR)/.eco.stamp --log $(LOG_DIR)/6_eco.log \
 	  --inputs $(OUT_DIR)/6_route.odb constraints/shift.sdc constraints/capture.sdc $(CONSTRAINTS) \
-	    $(SETUP) $(DESIGN_DIR)/eco.tcl \
+	    $(SETUP) $(RC) $(DESIGN_DIR)/eco.tcl \
 	  --outputs $(OUT_DIR)/6_eco.odb \
 	  --command "input=6_route; for mode in $(ECO_MODES); do \
 	      ECO_MODE=\$$mode ECO_INPUT=\$$input $(OPENROAD) $(DESIGN_DIR)/eco.tcl || exit 1; input=6_eco; \
@@ -44,7 +44,7 @@ VIEW_MODES := func shift capture
 views: finish
 	@$(STAMP) views --stamp $(OUT_DIR)/.views.stamp --log $(LOG_DIR)/7_views.log \
 	  --inputs $(OUT_DIR)/6_final.odb constraints/shift.sdc constraints/capture.sdc \
-	    $(CONSTRAINTS) $(SETUP) flow/lib/views.tcl \
+	    $(CONSTRAINTS) $(SETUP) $(RC) flow/lib/views.tcl \
 	  --outputs $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).gds \
 	    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
 	    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \

@@ -11,7 +11,7 @@ set io_lib_dir $kit_dir/sg13g2_io/lib
 set sram_dir $kit_dir/sg13g2_sram
 
 # Wire parasitics for placement, clock tree and global-route estimates
-set rc_file $platform_dir/setRC.tcl
+set rc_file $::env(DESIGN_DIR)/rc.tcl
 
 # Memories
 # Both views come from the kit's SRAM folder, because the platform folder
@@ -150,4 +150,8 @@ set place_timing_driven 1
 set place_repair_timing 1
 set max_fanout 8
 set pad_buffer_cell sg13g2_buf_8
+# Runs repeat exactly only at one thread count: 8 unless THREAD_COUNT is set
 set thread_count 8
+if {[info exists ::env(THREAD_COUNT)] && $::env(THREAD_COUNT) ne ""} {
+  set thread_count $::env(THREAD_COUNT)
+}

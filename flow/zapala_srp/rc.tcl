@@ -1,0 +1,3 @@
+# Zapala-SRP wire parasitics for estimates
+
+source $platform_dir/setRC.tcl

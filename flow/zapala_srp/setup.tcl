@@ -6,7 +6,11 @@ set core_module srp_core
 # Kit and platform folders
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set stdcell_lib_dir $kit_dir/sg13g2_stdcell/lib
+# Standard-cell Liberty
+# The sign-off times with the flow platform's copy of the standard-cell
+# Liberty, which differs from the kit's newer one by up to 0.29 ns on a
+# long path, so every stage reads that copy too.
+set stdcell_lib_dir $platform_dir/lib
 set io_lib_dir $kit_dir/sg13g2_io/lib
 set sram_dir $kit_dir/sg13g2_sram
 

@@ -51,8 +51,9 @@ signal-layers:
 	$(PYTHON) $(LAYOUT_CHECKS)/signal_layers.py $(LAYOUT_DATABASE)
 
 # Static IR drop in shift
+# The shift half of make workload-ir, on its own.
 shift-ir:
-	DB=$(LAYOUT_DATABASE) SCRATCH=$(CHECK_DIR)/shift_ir $(OPENROAD) $(LAYOUT_CHECKS)/shift_ir.tcl
+	DB=$(LAYOUT_DATABASE) WORKLOAD=shift SCRATCH=$(CHECK_DIR)/shift_ir $(OPENROAD) $(LAYOUT_CHECKS)/workload_ir.tcl
 
 # Bad inputs of the layout checks
 # Each check must reject its bad input with the named failure. The TopMetal2
@@ -76,14 +77,15 @@ layout-checks-bad:
 	$(EXPECT_FAILURE) signal-layers-bad $(CHECK_DIR)/bad/signal_layers.log "FAIL signal wire layers" \
 	  $(PYTHON) $(LAYOUT_CHECKS)/signal_layers.py $(LAYOUT_DATABASE) --top-layer Metal4 || status=1; \
 	$(EXPECT_FAILURE) shift-ir-bad $(CHECK_DIR)/bad/shift_ir.log "FAIL VDD drop" \
-	  env DB=$(LAYOUT_DATABASE) SCALE=4 SCRATCH=$(CHECK_DIR)/bad/shift_ir \
-	  $(OPENROAD) $(LAYOUT_CHECKS)/shift_ir.tcl || status=1; \
+	  env DB=$(LAYOUT_DATABASE) WORKLOAD=shift SCALE=4 SCALES=1.0 SCRATCH=$(CHECK_DIR)/bad/shift_ir \
+	  $(OPENROAD) $(LAYOUT_CHECKS)/workload_ir.tcl || status=1; \
+	$(MAKE) --no-print-directory workload-ir-bad || status=1; \
 	exit $$status
 
 # Full sign-off
 # The flow is rebuilt to the hand-off views first. Every later step runs
 # even when an earlier one fails, so that one run lists all the work left.
-SIGNOFF_STEPS := signoff-flow signoff-run scan-sim reset-sim clock-report tm2-spacing shift-ir chain-balance \
+SIGNOFF_STEPS := signoff-flow signoff-run scan-sim reset-sim clock-report tm2-spacing workload-ir chain-balance \
   signal-layers
 SIGNOFF_LOG_DIR := $(CHECK_DIR)/signoff
 

@@ -1,0 +1,379 @@
+============================
+Zapala-SRP integration guide
+============================
+
+Zapala-SRP is the scan-response compactor and fail logger of a tester's
+digital channel card, one flat chip in IHP SG13G2 on a 2,570.4 um square die
+with an 80-pad ring and a seal ring. This guide is for you if you design the
+card around it or test it on the test floor. It gives what the board must
+supply, what the chip drives, how to enter test mode and what the chip draws.
+The functions, registers and port budgets are in the Zapala-SRP
+specification and the Zapala-SRP interface specification, which this guide
+cites by section instead of repeating them.
+
+Every figure below comes from run r13 (commit e35c093), the run of record.
+That run ended SIGNOFF FAIL, and its misses are listed under Known limits and
+open items.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the signed-off database into one folder
+(``build/handoff`` unless ``HANDOFF_DIR`` names another) after ``make
+signoff`` has run. It builds no stage of the flow. It refuses a database or a
+GDS that is not the one the sign-off report judged. ``LISTING.txt`` in the
+folder names the run and the commit that each file comes from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``zapala_srp.gds``
+     - the filled chip with pad ring and seal ring, as the sign-off DRC and LVS
+       read it
+   * - ``zapala_srp.lef``
+     - outline, the 68 pad pins on TopMetal2 and the obstructions
+   * - ``zapala_srp.v``
+     - the routed scan-inserted netlist without fill, I/O fillers, corners,
+       bond pads and supply pads
+   * - ``zapala_srp_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the chip with the pad cells in the arcs, one corner
+       each
+   * - ``zapala_srp_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the sign-off extraction of each corner
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``common.sdc``
+     - the constraints that the sign-off read
+   * - ``pinout.csv``
+     - every pad with its edge, order, pad cell, supply and use in test mode
+   * - ``ir/``
+     - the workload power and IR drop figures and maps of `Power and IR drop`_
+   * - ``readback.txt``
+     - each view read back by its consumer and compared with the sign-off
+       report
+
+The constraints do not propagate the clocks themselves. Set
+``set_propagated_clock [all_clocks]`` after you read them, as the sign-off
+timing does. With the netlist, the SPEF and the sign-off's copy of the
+standard-cell Liberty, OpenSTA gives exactly the sign-off slack in every mode
+at the slow and fast corners (run r13). The kit's own standard-cell Liberty is
+a newer revision and reads up to 0.29 ns less setup slack (func, slow corner,
+-0.426 ns against -0.135 ns) and 0.022 ns less hold slack at the fast corner
+(-0.213 ns against -0.191 ns).
+
+The Liberty models reproduce the netlist's output timing exactly. Their input
+setup and hold constraints are single values characterized at the edge of the
+specification's board driver, and they leave out the 5% on-chip variation
+derates. They therefore read the input slack 0.09 to 0.29 ns better than the
+netlist does (run r13). Keep that margin in a card-level analysis.
+
+
+Supplies
+========
+
+The core runs from VDD and the pad ring from IOVDD, each with its own ground.
+The timing views cover VDD from 1.08 to 1.32 V and IOVDD from 3.0 to 3.6 V,
+at 125 C for the slow corner and -40 C for the fast one. The signal pads
+switch at the IOVDD level. The pads are given by edge and order in the
+specification, section Pinout, and in ``pinout.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - Supply
+     - Pads
+     - Positions (edge and order)
+     - Pair on the same edge
+   * - VDD
+     - 5
+     - west 18, north 5, south 5, east 1, east 13
+     - VSS west 0, north 18, south 18, east 5, east 18
+   * - IOVDD
+     - 3
+     - north 10, south 10, east 9
+     - IOVSS north 13, south 13, east 10
+
+Each VDD and VSS pad feeds the core ring on TopMetal1 and TopMetal2, so the
+static drop in `Power and IR drop`_ assumes all ten core pads bonded and fed
+from low-impedance planes. Decouple each pair where it leaves the package.
+
+
+Power-up and reset
+==================
+
+The specification, section Resets, gives each reset and the reason for its
+length. On the card the sequence is as follows.
+
+1. Hold ``rst_n`` low, ``test_mode`` and ``scan_en`` low, ``spi_cs_n`` high
+   and ``spi_sck`` low while VDD and IOVDD come up.
+2. Start ``clk_core`` and ``rx_clk``. Keep ``rst_n`` low for at least 200 ns
+   with both running.
+3. Release ``rst_n``. The core and receive domains leave reset on the second
+   edge of their own clock, and the SPI domain on the second rising edge of
+   ``spi_sck``, early in the first frame.
+4. Load the masks over SPI before the first run. The memories hold undefined
+   data after power-up, and no reset clears them.
+
+Two resets act on parts of the chip while it runs. A receive reset
+(``CONTROL.RX_RESET``) completes within 16 core cycles, shown by ``RX_BUSY``,
+and needs ``rx_clk`` running. Between SPI frames, ``spi_cs_n`` must stay high
+for at least one ``spi_sck`` period (40 ns at 25 MHz).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Functional mode
+     - Test mode
+     - What the board provides
+   * - ``clk_core``
+     - 100 MHz
+     - 50 MHz from the tester
+     - the reference of the card, driven like the data pins
+   * - ``rx_clk``
+     - 100 MHz
+     - not used
+     - the forwarded clock of the pattern sequencer, from the same reference
+       as ``clk_core`` at any phase
+   * - ``spi_sck``
+     - at most 25 MHz
+     - not used
+     - SPI mode 0, low between frames
+
+``rx_clk`` must have exactly the frequency of ``clk_core``, because the
+receive FIFO absorbs only their phase (specification, section Clocks). The
+constraints drive every input, clocks included, from the equivalent of an
+``sg13g2_buf_4``. At the slow corner that gives a 0.40 ns rising and a
+0.31 ns falling edge at the pad (run r13). A board driver with slower edges
+adds pad delay that the sign-off did not see.
+
+Inside the chip the ``clk_core`` edge reaches the flops 2.08 to 3.16 ns after
+the pin on a rising edge at the slow corner, and 0.89 to 1.33 ns at the fast
+corner (Liberty models, run r13). The receive and SPI inputs are timed against
+their own clock at its pin, within the budgets of the specification, section
+Ports.
+
+
+Board loads and output timing
+=============================
+
+Every output (``fail_stop``, ``status[3:0]``, ``spi_miso``) is an
+``sg13g2_IOPadOut16mA`` and is timed into the specification's 10 pF board
+load. The pad's Liberty limit is 2.1 pF, but its delay tables reach 15 pF, so
+the timing at 10 pF is read from the tables. The table gives the delay from
+the clock edge at its pin to the output pin at 10 pF, from the Liberty models
+without the board driver and without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Output
+     - Clock
+     - Slow, latest (ns)
+     - Typical (ns)
+     - Fast, earliest (ns)
+   * - ``status[3:0]``
+     - ``clk_core``
+     - 8.99
+     - 5.49
+     - 3.02
+   * - ``fail_stop``
+     - ``clk_core``
+     - 8.91
+     - 5.45
+     - 3.07
+   * - ``spi_miso``
+     - ``spi_sck`` rising
+     - 6.74
+     - 4.11
+     - 2.41
+
+``fail_stop`` and ``status`` must be valid 12 ns after the ``clk_core`` edge,
+and each value holds for two core cycles (interface specification, section
+Result outputs). With the board driver and 5% derates the sign-off timing
+leaves 1.99 ns of that budget at the slow corner, and ``spi_miso`` has
+14.35 ns of slack against the host's budget (run r13, func mode). A card that
+loads an output with more than 10 pF must add the extra delay from the
+``.lib`` tables itself.
+
+
+Test mode
+=========
+
+The specification, section Test protocol, gives the order in which you switch
+``test_mode``, ``scan_en`` and ``rst_n``, and section Tester timing gives the
+tester's edges. In short, the tester runs ``clk_core`` at 50 MHz, changes
+``scan_en`` only while ``clk_core`` is low, drives the inputs from 5.0 to
+8.0 ns after the rising edge and strobes the outputs 12 ns after it. In test
+mode ``rx_clk`` and ``spi_sck`` are not used, and ``rst_n`` reaches every flop
+directly. ``pinout.csv`` gives the test-mode use of each pad.
+
+The four chains enter on ``rx_exp[3:0]`` and leave on ``status[3:0]``. A load
+or unload takes as many shift cycles as the longest chain has functional
+flops, 1,373 cycles or 27.5 us at 50 MHz. The extra flop at a crossing from a
+rising to a falling group passes its bit in the same cycle and adds no cycle
+(specification, section Chains).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 14 11 11 41
+
+   * - Chain
+     - Head pin
+     - Tail pin
+     - Length
+     - Shift cycles
+     - Groups in order (flops)
+   * - 0
+     - ``rx_exp[0]``
+     - ``status[0]``
+     - 1,373
+     - 1,373
+     - 0 (1,373)
+   * - 1
+     - ``rx_exp[1]``
+     - ``status[1]``
+     - 1,373
+     - 1,372
+     - 0 (28), extra flop, 2 (136), 1 (1,207), 0 (1)
+   * - 2
+     - ``rx_exp[2]``
+     - ``status[2]``
+     - 1,374
+     - 1,373
+     - 0 (1), extra flop, 2 (1,371), 0 (1)
+   * - 3
+     - ``rx_exp[3]``
+     - ``status[3]``
+     - 1,371
+     - 1,370
+     - 0 (1), extra flop, 3 (1,313), 2 (55), 0 (1)
+
+The lengths count the extra flops and lie within 0.22% of each other (run
+r13, chains stitched at placement). The SRAM clocks are held in shift, but
+the SRAMs have no write inhibit in test mode, so a capture cycle writes
+whatever the chains loaded into the SRAM enables and data. Load the masks
+again after a scan test before you start a functional run.
+
+
+Power and IR drop
+=================
+
+The specification, section IR drop, allows 2% of the supply per rail at 1.25
+times the power of the heavier workload. ``make workload-ir`` computes both
+workloads on the final database with the sign-off run's typical extraction
+and feeds each rail at its five pads, as the sign-off IR check does. It
+writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
+``IR_PICTURE_DIR=doc`` it renews the two maps below.
+
+.. list-table:: Core power and static drop, typical corner, run r13
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Functional workload
+     - Shift workload
+   * - Activity
+     - whole workload run (446.8 us), no window set
+     - every scan flop toggling each 20 ns cycle
+   * - Clock (mW)
+     - 5.45
+     - 12.85
+   * - Sequential (mW)
+     - 3.77
+     - 44.39
+   * - Combinational (mW)
+     - 0.34
+     - 16.94
+   * - SRAM macros (mW)
+     - 3.35 (estimate)
+     - 0.00
+   * - Core total (mW)
+     - 12.91 (estimate)
+     - 74.17
+   * - VDD drop at 1x
+     - 1.78 mV, 0.15% (estimate)
+     - 7.92 mV, 0.66%
+   * - VSS drop at 1x
+     - 1.58 mV, 0.13% (estimate)
+     - 7.16 mV, 0.60%
+   * - VDD drop at 1.25x
+     - 2.23 mV, 0.19% (estimate)
+     - 9.90 mV, 0.83%
+   * - VSS drop at 1.25x
+     - 1.98 mV, 0.16% (estimate)
+     - 8.94 mV, 0.75%
+   * - Worst place at 1.25x
+     - VDD at (1,336.8, 1,326.4) um, VSS at (1,472.4, 1,232.7) um
+     - VDD at (1,325.5, 1,213.4) um, VSS at (1,325.5, 1,209.6) um
+
+The shift workload is the heavier one on these figures and stays within the
+limit with a margin of more than half. The pads draw a further 0.20 mW
+(functional) and 18.6 mW (shift) from their own supplies, which the core grid
+does not carry.
+
+The functional figures are not final. No window is set on the sustained
+stream of the workload run yet, so the set-up and the reads after the stream
+are averaged in. The stream covers about a tenth of the run, so its own power
+lies well above the whole-run average. The SRAM power is an estimate from the
+typical corner alone: each rising edge of a macro's gated clock is taken as
+one access at the read or write energy of the kit's typical SRAM Liberty. The
+timer's own figure for the same activity is 0.06 mW, because it weighs each
+access energy by the independent chances of the enable states. In shift the
+SRAM clocks are held, so the SRAMs draw leakage alone.
+
+The drop is solved with the kit's sheet and via resistances. ``make
+shift-ir`` reports 79.7 mW and 1.044% on VDD for the shift workload (run
+r13), because it takes the resistances that the flow's parasitic estimate
+saved into the database and the timer's activity on the held SRAM clocks.
+Their Metal1 sheet resistance is ten times the kit's and their via
+resistance a tenth of it.
+
+.. figure:: ir_vdd.png
+   :alt: VDD drop map of the shift workload
+
+   VDD drop of the shift workload at 1.25 times its power (run r13). The
+   outlined boxes are the SRAMs and the five VDD pads. White areas of the
+   core hold no cell.
+
+.. figure:: ir_vss.png
+   :alt: VSS drop map of the shift workload
+
+   VSS drop of the shift workload at 1.25 times its power (run r13), with the
+   five VSS pads outlined.
+
+
+Known limits and open items
+===========================
+
+The following items of run r13 are open. Each is listed with its figure in
+the project's pending list, and the README gives the state of the work.
+
+* Setup misses by 0.135 ns in func at the slow corner (8 endpoints, the S3
+  remaining-count update) and by 0.023 ns in capture. Hold misses by 0.191 ns
+  at the fast corner on 19 scan inputs of the fail buffer. Until they are
+  closed, 100 MHz is not signed off at the slow corner.
+* Hold misses by 0.394 ns in capture at the slow corner on receive inputs.
+  Run r13 timed the test-mode inputs from 1.0 ns after the edge. The
+  constraints now time the tester's window from 5.0 ns, and the next sign-off
+  run gives its figure.
+* Slew is over its limit at 6 pins and capacitance at 14 pins, clock slew is
+  168.6 ps at 8 receive register pins at the typical corner (limit 150 ps),
+  and one net has an antenna ratio of 238 against 200.
+* The kit's DRC deck finds one pSD.b and one pSD.k marker in the GDS.
+* Core clock skew at the slow corner is 0.937 ns against 0.7 ns, and group 0
+  spans 0.709 ns.
+* The SRAMs have no write inhibit in test mode (see `Test mode`_).
+* The functional power has no sustained-stream window yet, and the SRAM power
+  rests on the typical SRAM Liberty (see `Power and IR drop`_).
+* The Liberty models leave out the on-chip variation derates on inputs (see
+  `Hand-off views`_).

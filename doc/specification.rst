@@ -542,6 +542,15 @@ follows it.
 4. To return to func, stop ``clk_core`` low, assert ``rst_n``, clear
    ``test_mode`` and ``scan_en``, then hold the chip reset for its minimum
    length with both clocks running.
+5. Load the masks again after any capture edge before you start a run, and
+   do not expect log or signature words from before test mode to survive a
+   capture.
+
+The memories keep their contents through shift, because every macro enable
+is low while ``scan_en`` is high. A capture edge is different. The macro
+enables, addresses and write data then come from scan flops that hold the
+loaded pattern, so a capture can write any word of any macro. The chip reset
+of step 4 clears the registers but not the memories.
 
 In shift a scan flop samples SCD and a logic clock gate passes its
 clock whatever GATE is. The shift constraints therefore cut paths that end at

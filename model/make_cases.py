@@ -474,6 +474,33 @@ def make_resets(chip, rng):
     return run
 
 
+def make_shift(chip, rng):
+    run = RunFile("shift", chip)
+    masks = passing_mask(range(8))
+
+    # Memories for test mode to keep
+    # The first pattern has no fails, so no record of this case has pattern
+    # 0, which the bench's capture burst writes.
+    stream = Stream()
+    lead_in(stream, rng)
+    pattern_words(stream, rng, 4)
+    for _ in range(13):
+        pattern_words(stream, rng, rng.randint(3, 8), fail_density=0.4, max_fails=4)
+    result = run.add(stream, 0, masks, sample=8, words=1)
+    if result.dropped or len(result.records) < 40 or any(record >> 17 == 0 for record in result.records):
+        raise RuntimeError("shift case 0 shape")
+
+    # short run after test mode, with fewer records than the capture burst
+    stream = Stream()
+    lead_in(stream, rng, 2)
+    for _ in range(3):
+        pattern_words(stream, rng, rng.randint(3, 6), fail_density=0.3, max_fails=2)
+    result = run.add(stream, 0, [], words=2)
+    if not 2 <= len(result.records) <= 8:
+        raise RuntimeError("shift case 1 has %d records" % len(result.records))
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
@@ -484,7 +511,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
 
     makers = [make_workload, make_latency, make_burst, make_log, make_collisions, make_signatures,
-              make_stop, make_resets]
+              make_stop, make_resets, make_shift]
     total = 0
     for maker in makers:
         rng = random.Random(arguments.seed * 1000 + makers.index(maker))

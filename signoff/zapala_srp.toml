@@ -54,6 +54,14 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024
 [sim]
 models = ["tb/sg13g2_dlygate4sd3_1.v"]
 
+# Power workload
+# The workload run brackets its sustained stream (every channel failing, the
+# log, mask and signature banks busy every cycle) with two figures, so the
+# set-up over SPI is left out of the power and IR drop.
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 # Test-mode port budgets
 # The locked limits time the receive and SPI pins in func only. In shift
 # and capture the tester drives every data input 5 to 8 ns after the

@@ -938,6 +938,12 @@ module zapala_srp_tb;
     note($sformatf("bank %0d released after fill %0d", bank, fill));
   endtask
 
+  // Mid-stream statistics reads
+  localparam int SLICE_READ_FIRST = 300;
+  localparam int SLICE_READ_SECOND = 700;
+  localparam int SLICE_A_CHANNEL = 3;
+  localparam int SLICE_B_CHANNEL = 20;
+
   task automatic test_workload();
     int total;
     int filled;
@@ -947,6 +953,8 @@ module zapala_srp_tb;
     realtime window_start;
     realtime window_end;
     int window_words;
+    logic [31:0] slice_count_a;
+    logic [31:0] slice_count_b;
 
     select_case(0);
     total = int'(header(10));
@@ -970,12 +978,23 @@ module zapala_srp_tb;
         driver_done = 1'b1;
       end
       begin
-        // time the sustained window on the pins
+        // Time the sustained window on the pins
+        // From word 200 to 200 words before the end every channel fails in
+        // every word, and the mask, log and signature banks take an access
+        // in every cycle. The case's records and drops come from a model
+        // whose writer never stalls, so a pass shows the log never paused.
         wait (drive_index == 200);
         window_start = $realtime;
         wait (drive_index == int'(header(13)) - 200);
         window_end = $realtime;
         window_words = int'(header(13)) - 400;
+      end
+      begin
+        // Read a count of each statistics slice in mid-stream
+        wait (drive_index == SLICE_READ_FIRST);
+        read_ok(ADDR_STATS + 16'(4 * SLICE_A_CHANNEL), slice_count_a);
+        wait (drive_index == SLICE_READ_SECOND);
+        read_ok(ADDR_STATS + 16'(4 * SLICE_B_CHANNEL), slice_count_b);
       end
       begin
         while (!driver_done || filled < ready_rises || !signature_done) begin
@@ -1020,8 +1039,15 @@ module zapala_srp_tb;
     check_statistics(0);
     check_signatures();
 
+    // Every channel fails in every word and both slices step on the same
+    // edge in func, so the counts differ by the words between the reads.
+    check_value("slice B count read 400 words after slice A", slice_count_b - slice_count_a,
+                SLICE_READ_SECOND - SLICE_READ_FIRST);
+
     if (window_words > 0) begin
       $display("FIGURE shift_rate_pct %0.2f", 100.0 * window_words * period / (window_end - window_start));
+      $display("FIGURE sustained_start_ns %0.1f", window_start);
+      $display("FIGURE sustained_end_ns %0.1f", window_end);
     end
     else begin
       fail("no sustained window");
@@ -1640,7 +1666,17 @@ module zapala_srp_tb;
   // test mode
 
   localparam real TEST_PERIOD_NS = 20.0;
-  localparam logic [31:0] TEST_MASK_WORD = 32'h0300_0000;
+  localparam int SHIFT_CYCLES = 1500;
+  localparam int CAPTURE_EDGES = 2;
+  localparam int CAPTURE_POSITION = 20;
+
+  // The burst word is taken at edge 1 and passes R1 (2), the write pointer
+  // synchronizer (3, 4), S0 to S3 (5 to 8), the fail buffer on the falling
+  // edge after 8, the compactor (9) and the log write register (10), so the
+  // record of channel 0 is written at edge 11 and one more at every edge
+  // after it.
+  localparam int RECORD_EDGES = 24;
+  localparam int CAPTURE_RECORDS = RECORD_EDGES - 10;
 
   // Follow the test protocol. The clock stops low and the reset is asserted
   // before test_mode moves, and scan_en moves one period later, well after
@@ -1665,23 +1701,92 @@ module zapala_srp_tb;
     wait (!clk_stopped);
   endtask
 
+  // The two-cycle hold of the outputs is a func rule, and in shift the
+  // status pins carry the chains, so the hold check pauses in test mode.
+  task automatic enter_test_mode(input logic shift);
+    string mode_name;
+    mode_name = shift ? "shift" : "capture";
+    hold_check = 1'b0;
+    set_test_mode(1'b1, shift);
+    period = TEST_PERIOD_NS;
+    note($sformatf("%s mode, clk_core at %0.1f ns", mode_name, period));
+  endtask
+
+  // Release the reset and start the shift clock
+  task automatic start_shift();
+    enter_test_mode(1'b1);
+    rst_n = 1'b1;
+    #(period);
+    start_core_clock();
+  endtask
+
+  // Return to func with a full chip reset
+  task automatic leave_test_mode(input string where);
+    set_test_mode(1'b0, 1'b0);
+    period = 10.0;
+    start_core_clock();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    #(period * 4.0);
+    hold_check = 1'b1;
+    note("back in func");
+    check_reset_state(where);
+  endtask
+
+  // The tester drives the data pins a quarter cycle after the rising edge
+  // and strobes the outputs 12 ns after it.
+  task automatic tester_drive_time();
+    @(posedge clk_core);
+    #(period / 4.0);
+  endtask
+
+  // Shift random words into rx_exp[3:0], the chain inputs
+  task automatic shift_burst(input int cycles);
+    note($sformatf("shift burst of %0d cycles", cycles));
+    for (int n = 0; n < cycles; n++) begin
+      tester_drive_time();
+      rx_exp[3:0] = 4'(random_next());
+    end
+    tester_drive_time();
+    rx_exp[3:0] = '0;
+  endtask
+
+  // Capture with scan_en low, moved while clk_core is low and a quarter
+  // period after its falling edge, which the delayed edge has passed
+  task automatic capture_edges(input int edges);
+    note($sformatf("%0d capture edges", edges));
+    @(negedge clk_core);
+    #(period / 4.0);
+    scan_en = 1'b0;
+    repeat (edges) @(posedge clk_core);
+    @(negedge clk_core);
+    #(period / 4.0);
+    scan_en = 1'b1;
+  endtask
+
   // In test mode the SPI logic runs on group 0 of clk_core, and rst_n takes
   // the place of spi_cs_n as the frame reset, so one frame follows each
   // reset. Bit n goes in at rising edge n after the reset and MISO bit n is
-  // taken just before that edge.
+  // taken before that edge.
+  // The first MOSI bit is set while the clock is stopped. Set at the first
+  // edge, it raced that edge in the netlist, where MOSI and the test SPI
+  // clock each pass a delay cell, and the frame turned into a read.
   task automatic test_frame(input logic [0:71] mosi, output logic [0:71] miso);
     stop_core_clock();
     rst_n = 1'b0;
+    spi_mosi = mosi[0];
     #(period);
     rst_n = 1'b1;
     #(period);
+    miso[0] = spi_miso;
     clk_stop = 1'b0;
-    for (int n = 0; n < 72; n++) begin
-      miso[n] = spi_miso;
+    for (int n = 1; n < 72; n++) begin
+      tester_drive_time();
       spi_mosi = mosi[n];
-      @(posedge clk_core);
-      @(negedge clk_core);
+      #(period * 0.35);
+      miso[n] = spi_miso;
     end
+    tester_drive_time();
     spi_mosi = 1'b0;
   endtask
 
@@ -1697,7 +1802,7 @@ module zapala_srp_tb;
 
   // Drive a receive word on group 0
   task automatic test_word(input logic valid, input logic pstart, input logic [23:0] response);
-    @(negedge clk_core);
+    tester_drive_time();
     rx_valid = valid;
     rx_pstart = pstart;
     rx_exp = 24'h0;
@@ -1716,96 +1821,152 @@ module zapala_srp_tb;
     fail($sformatf("%s: status[%0d] not %0b after %0d cycles", what, bit_index, level, cycles));
   endtask
 
-  task automatic test_mode_pass(input logic shift, input logic [15:0] mask_address,
-                                input logic [31:0] mask_word);
-    string mode_name;
-    logic [0:71] miso;
-    mode_name = shift ? "shift" : "capture";
+  function automatic logic [31:0] capture_record(input int channel);
+    return {15'd0, 12'd1, 5'(channel)};
+  endfunction
 
-    // Enter the mode
-    set_test_mode(1'b1, shift);
-    period = TEST_PERIOD_NS;
-    note($sformatf("%s mode, clk_core at %0.1f ns", mode_name, period));
+  // Run the chip in capture mode from the reset state. Groups 2 and 3
+  // take every edge half a period after groups 0 and 1, which the record
+  // count of the burst shows.
+  task automatic capture_pass(input logic [31:0] mask_word);
+    logic [0:71] miso;
+    int edges;
+
+    enter_test_mode(1'b0);
 
     // Write a mask word
     // The bits come at the core rate, so the answer may miss the result
     // slot and read as 0x00. The word is read back in func.
-    test_frame(test_request(1'b1, ADDR_MASK + mask_address, mask_word), miso);
-    check_value({mode_name, ": status byte of the write"}, miso[8:15], 8'h00);
+    test_frame(test_request(1'b1, ADDR_MASK + 16'(CAPTURE_POSITION), mask_word), miso);
+    check_value("capture: status byte of the write", miso[8:15], 8'h00);
     if (miso[64:71] !== RESULT_OK && miso[64:71] !== 8'h00) begin
-      fail($sformatf("%s: write result 0x%02h", mode_name, miso[64:71]));
+      fail($sformatf("capture: write result 0x%02h", miso[64:71]));
     end
 
     // Start a run and watch the status pins
     test_frame(test_request(1'b1, ADDR_CONTROL, CONTROL_RUN_START), miso);
-    wait_status(0, 1'b1, 40, {mode_name, ": status[0] rises"});
-    check_value({mode_name, ": status[3] before the short pattern"}, status[3], 1'b0);
-
-    // Drive two-cycle patterns of failing words
+    wait_status(0, 1'b1, 40, "capture: status[0] rises");
+    check_value("capture: status[3] before the short pattern", status[3], 1'b0);
     for (int n = 0; n < 8; n++) begin
-      test_word(1'b1, n % 2 == 0, 24'hFFFFFF);
+      test_word(1'b1, n % 2 == 0, 24'h0);
     end
-    check_value({mode_name, ": status[0] while running"}, status[0], 1'b1);
-    check_value({mode_name, ": fail_stop with no limit"}, fail_stop, 1'b0);
+    check_value("capture: status[0] while running", status[0], 1'b1);
+    check_value("capture: fail_stop with no limit", fail_stop, 1'b0);
 
-    // Time a one-cycle pattern to status[3] in capture
+    // Time a one-cycle pattern to status[3]
     // Groups 0 and 1 share the rising edge in capture, so the flag takes
     // the same register stages as in func: R0, R1, two synchronizer flops,
     // S0 to S3, the MISR unit's flag, the error register and the status
     // register, which loads on every second edge. That is 10 or 11 edges
     // from the edge that takes the word.
-    if (!shift) begin
-      int edges;
-      test_word(1'b1, 1'b1, 24'h0);
-      test_word(1'b1, 1'b1, 24'h0);
-      test_word(1'b0, 1'b0, 24'h0);
-      edges = 0;
-      while (status[3] !== 1'b1 && edges < 24) begin
-        @(posedge clk_core);
-        #1.0;
-        edges++;
-      end
-      note($sformatf("%s: short pattern reaches status[3] after %0d edges", mode_name, edges));
-      if (edges < 10 || edges > 11) begin
-        fail($sformatf("%s: status[3] rose %0d edges after the short pattern, expected 10 or 11", mode_name,
-                       edges));
-      end
+    test_word(1'b1, 1'b1, 24'h0);
+    test_word(1'b1, 1'b1, 24'h0);
+    test_word(1'b0, 1'b0, 24'h0);
+    edges = 0;
+    while (status[3] !== 1'b1 && edges < 24) begin
+      @(posedge clk_core);
+      #1.0;
+      edges++;
+    end
+    note($sformatf("capture: short pattern reaches status[3] after %0d edges", edges));
+    if (edges < 10 || edges > 11) begin
+      fail($sformatf("capture: status[3] rose %0d edges after the short pattern, expected 10 or 11", edges));
     end
 
-    // Stop by a reset with an empty frame
-    test_frame({8'hFF, 64'h0}, miso);
-    wait_status(0, 1'b0, 4, {mode_name, ": status[0] after the reset"});
+    // Log one vector of 24 fails and stop the clock after RECORD_EDGES
+    test_frame(test_request(1'b1, ADDR_CONTROL, CONTROL_RUN_START), miso);
+    wait_status(0, 1'b1, 40, "capture: status[0] rises again");
+    test_word(1'b1, 1'b1, 24'h0);
+    test_word(1'b1, 1'b0, 24'hFFFFFF);
+    test_word(1'b0, 1'b0, 24'h0);
+    repeat (RECORD_EDGES - 1) @(posedge clk_core);
+    stop_core_clock();
+    note($sformatf("capture: clock stopped %0d edges after the burst word", RECORD_EDGES));
+  endtask
+
+  task automatic check_masks(input string where);
+    for (int position = 0; position < 4096; position++) begin
+      if (mask_shadow[position][32]) begin
+        expect_read($sformatf("mask word %0d %s", position, where), ADDR_MASK + 16'(position),
+                    mask_shadow[position][31:0]);
+      end
+    end
+  endtask
+
+  // Hand over the log of the short case and check it, the capture records
+  // behind it and the case 0 records behind those
+  task automatic check_log_behind();
+    int count;
+    select_case(1);
+    count = int'(header(10));
+    write_ok(ADDR_LOG_CONTROL, 32'h4);
+    expect_read("LOG_COUNT0 of the short case", ADDR_LOG_COUNT0, count, 32'h7FF);
+    check_bank(0, 0, count, 0);
+    expect_read("first capture record behind the short case", ADDR_LOG0 + 16'(count), capture_record(count));
+    expect_read("last capture record", ADDR_LOG0 + 16'(CAPTURE_RECORDS - 1), capture_record(CAPTURE_RECORDS - 1));
+    select_case(0);
+    for (int index = CAPTURE_RECORDS; index < int'(header(10)); index += 20) begin
+      expect_read($sformatf("case 0 record %0d", index), ADDR_LOG0 + 16'(index), record_at(index));
+    end
+    write_ok(ADDR_LOG_CONTROL, 32'h1);
   endtask
 
   task automatic test_shift();
-    logic [31:0] func_word;
-    logic [31:0] shift_word;
     logic [31:0] capture_word;
-    func_word = random_next();
-    shift_word = ~func_word;
     capture_word = random_next();
 
-    // Make positions 0 and 1 compare in func
-    write_ok(ADDR_MASK + 16'd0, TEST_MASK_WORD);
-    write_ok(ADDR_MASK + 16'd1, TEST_MASK_WORD);
-    write_ok(ADDR_MASK + 16'd2, func_word);
+    // Fill the mask, log and signature banks
+    run_case(0, LEVEL_FULL);
 
-    test_mode_pass(1'b1, 16'd2, shift_word);
-    test_mode_pass(1'b0, 16'd3, capture_word);
+    // Capture from the reset state
+    capture_pass(capture_word);
+    leave_test_mode("after capture");
+    expect_read("mask word written in capture", ADDR_MASK + 16'(CAPTURE_POSITION), capture_word);
+    mask_shadow[CAPTURE_POSITION] = {1'b1, capture_word};
 
-    // Return to func with a full reset
-    set_test_mode(1'b0, 1'b0);
-    period = 10.0;
-    start_core_clock();
-    #(RESET_MIN_NS);
-    rst_n = 1'b1;
-    #(period * 4.0);
-    note("back in func");
-    check_reset_state("after test mode");
+    // Shift without capture
+    start_shift();
+    shift_burst(SHIFT_CYCLES);
+    stop_core_clock();
+    leave_test_mode("after shift");
 
-    // Check that shift left the memories alone
-    expect_read("mask word after a write in shift", ADDR_MASK + 16'd2, func_word);
-    expect_read("mask word written in capture", ADDR_MASK + 16'd3, capture_word);
+    // Check that shift kept the memories
+    // The capture pass saved its patterns in slots 0 to 3.
+    check_masks("kept through shift");
+    select_case(0);
+    for (int entry = 0; entry < int'(header(11)); entry++) begin
+      if (expect_memory[signature_base() + 9 * entry] >= 8) begin
+        check_slot_word(entry, entry % 8);
+      end
+    end
+
+    // Check that the function is back, with the log behind the new records
+    select_case(1);
+    load_masks();
+    start_run(16'(header(3)));
+    drive_case();
+    stop_run();
+    wait_idle();
+    check_fail_stop();
+    check_counters(LEVEL_FULL);
+    check_log_behind();
+    select_case(1);
+    check_statistics(1);
+    check_signatures();
+
+    // Shift, capture from the shifted state and shift again
+    // A capture edge may write any memory word, so the masks are loaded
+    // again afterwards.
+    start_shift();
+    shift_burst(SHIFT_CYCLES);
+    capture_edges(CAPTURE_EDGES);
+    shift_burst(SHIFT_CYCLES);
+    stop_core_clock();
+    leave_test_mode("after shift and capture");
+    for (int position = 0; position < 4096; position++) begin
+      mask_shadow[position] = '0;
+    end
+    run_case(1, LEVEL_FULL);
   endtask
 
   // Each test runs in its own process, which keeps the generated code of
@@ -1908,7 +2069,7 @@ module zapala_srp_tb;
       "signatures": watchdog_ns = 6.0e6;
       "stop": watchdog_ns = 3.0e6;
       "resets": watchdog_ns = 5.0e6;
-      "shift": watchdog_ns = 2.0e5;
+      "shift": watchdog_ns = 2.0e6;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1922,14 +2083,11 @@ module zapala_srp_tb;
     for (int k = 0; k < 5; k++) begin
       last_change[k] = 0.0;
     end
-    // The test-mode run uses no case data
-    if (test_name != "shift") begin
-      $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim_memory);
-      $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_memory);
-      if (expect_memory[0] !== 32'hCA5E0000) begin
-        $display("BENCH FAIL %s: case data missing", test_name);
-        $finish;
-      end
+    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim_memory);
+    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_memory);
+    if (expect_memory[0] !== 32'hCA5E0000) begin
+      $display("BENCH FAIL %s: case data missing", test_name);
+      $finish;
     end
     note($sformatf("seed %0d, period %0.3f ns, rx_clk phase %0.3f ns", seed, period, rx_phase));
 

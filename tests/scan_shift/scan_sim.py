@@ -200,7 +200,7 @@ def write_bench_include(path, chains, instances):
 
     # Group clocks at the stagger unit
     group_sources = [
-        ("u_core.u_stagger.gen_delay[0].u_delay.u_cell", "A"),
+        ("u_core.u_stagger.u_late_mux.u_cell", "A0"),
         ("u_core.u_stagger.u_late_mux.u_cell", "X"),
         ("u_core.u_stagger.u_g2_mux.u_cell", "X"),
         ("u_core.u_stagger.u_g3_mux.u_cell", "X"),

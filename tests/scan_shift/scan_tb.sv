@@ -39,6 +39,17 @@ module scan_tb;
   realtime step_shift = -1.0;
   realtime step_capture = -1.0;
 
+  // Group edge offsets from the last rising clk_core edge, by mode
+  localparam int FUNC = 0;
+  localparam int SHIFT = 1;
+  localparam int CAPTURE = 2;
+  localparam real HALF_PERIOD = 10.0;
+  bit watching = 1'b0;
+  realtime core_rise = 0.0;
+  realtime offset_low [3][4];
+  realtime offset_high [3][4];
+  int offset_count [3][4];
+
   task automatic error(input string text);
     errors++;
     $display("FAIL %s", text);
@@ -54,6 +65,43 @@ module scan_tb;
       if (counting) group_rises[group]++;
     end
   end
+
+  // Time each group edge in the mode it comes in
+  for (genvar group = 0; group < 4; group++) begin : gen_group_offset
+    always @(posedge group_clk[group]) begin
+      if (watching) begin
+        int mode;
+        realtime offset;
+        mode = !test_mode ? FUNC : (scan_en ? SHIFT : CAPTURE);
+        offset = $realtime - core_rise;
+        if (offset_count[mode][group] == 0 || offset < offset_low[mode][group]) offset_low[mode][group] = offset;
+        if (offset_count[mode][group] == 0 || offset > offset_high[mode][group]) offset_high[mode][group] = offset;
+        offset_count[mode][group]++;
+      end
+    end
+  end
+
+  function automatic string mode_name(input int mode);
+    return mode == FUNC ? "func" : (mode == SHIFT ? "shift" : "capture");
+  endfunction
+
+  // Check one group against the edge table of the specification
+  task automatic check_offset(input int mode, input int group, input realtime expected);
+    if (offset_count[mode][group] == 0) begin
+      error($sformatf("group %0d has no rising edge in %s", group, mode_name(mode)));
+    end else if (offset_low[mode][group] < expected - 0.001 || offset_high[mode][group] > expected + 0.001) begin
+      error($sformatf("group %0d rises %.2f to %.2f ns after clk_core in %s, expected %.2f", group,
+                      offset_low[mode][group], offset_high[mode][group], mode_name(mode), expected));
+    end
+  endtask
+
+  // Raise clk_core
+  // The time is kept before the edge, so that a group edge in the same time
+  // step never measures from the edge before.
+  task automatic core_rising;
+    core_rise = $realtime;
+    clk_core = 1'b1;
+  endtask
 
   // Measure the step of the late groups
   always @(posedge group_clk[1]) begin
@@ -90,7 +138,7 @@ module scan_tb;
     scan_out = status;
     rx_exp[3:0] = scan_in;
     #4 check_memories();
-    #1 clk_core = 1'b1;
+    #1 core_rising();
     #1 check_memories();
     #8 check_memories();
     #1 clk_core = 1'b0;
@@ -132,10 +180,19 @@ module scan_tb;
     $display("scan bench: %0d chains of %0d to %0d flops, %0d macros", CHAIN_COUNT,
              CHAIN_LENGTH.min()[0], CHAIN_LENGTH.max()[0], MACRO_COUNT);
     #10 rst_n = 1'b0;
+
+    // Time the group edges in func, with the reset held
+    watching = 1'b1;
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      clock_cycle(4'b0, scan_out);
+    end
+    watching = 1'b0;
+
     #40 test_mode = 1'b1;
     #20 scan_en = 1'b1;
     #20 rst_n = 1'b1;
     #15 counting = 1'b1;
+    watching = 1'b1;
 
     // Flush a random pattern through every chain
     $display("scan bench: flush of %0d cycles at 50 MHz", FLUSH_CYCLES);
@@ -201,7 +258,7 @@ module scan_tb;
       d_rise[chain] = chain_d[chain];
       clk_before_rise[chain] = chain_clk[chain];
     end
-    #1 clk_core = 1'b1;
+    #1 core_rising();
     #1;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) clk_after_rise[chain] = chain_clk[chain];
     #8;
@@ -289,6 +346,7 @@ module scan_tb;
 
     // Check edges, step and memories
     counting = 1'b0;
+    watching = 1'b0;
     $display("scan bench: clk_core %0d rising and %0d falling edges, groups %0d %0d %0d %0d",
              core_rises, core_falls, group_rises[0], group_rises[1], group_rises[2], group_rises[3]);
     if (group_rises[0] != core_rises || group_rises[1] != core_rises) error("a rising group saw an extra or missing edge");
@@ -296,6 +354,19 @@ module scan_tb;
     $display("scan bench: step %.2f ns in shift, %.2f ns in capture", step_shift, step_capture);
     if (step_shift <= 0.0) error("no step between groups 0 and 1 in shift");
     if (step_capture != 0.0) error("groups 0 and 1 are not aligned in capture");
+    for (int mode = FUNC; mode <= CAPTURE; mode++) begin
+      $display("scan bench: group edges %.2f %.2f %.2f %.2f ns after clk_core in %s", offset_low[mode][0],
+               offset_low[mode][1], offset_low[mode][2], offset_low[mode][3], mode_name(mode));
+    end
+    for (int group = 0; group < 4; group++) check_offset(FUNC, group, 0.0);
+    check_offset(SHIFT, 0, 0.0);
+    check_offset(SHIFT, 1, step_shift);
+    check_offset(SHIFT, 2, HALF_PERIOD);
+    check_offset(SHIFT, 3, HALF_PERIOD + step_shift);
+    check_offset(CAPTURE, 0, 0.0);
+    check_offset(CAPTURE, 1, 0.0);
+    check_offset(CAPTURE, 2, HALF_PERIOD);
+    check_offset(CAPTURE, 3, HALF_PERIOD);
     $display("scan bench: A_MEN checked %0d times in shift, %0d macro clocks in shift", memory_checks, macro_clocks_in_shift);
     if (memory_checks == 0) error("A_MEN was never checked");
     if (memory_failures > 0) error($sformatf("A_MEN high in shift at %0d of %0d checks", memory_failures, memory_checks));

@@ -18,20 +18,17 @@ route: route-global
 	  --outputs $(OUT_DIR)/6_route.odb \
 	  --command "ROUTE_STEP=detail $(OPENROAD) flow/lib/route.tcl"
 
-ECO_MODES := func shift capture
-
 eco: route
 	@$(STAMP) eco --stamp $(OUT_DIR)/.eco.stamp --log $(LOG_DIR)/6_eco.log \
 	  --inputs $(OUT_DIR)/6_route.odb constraints/shift.sdc constraints/capture.sdc $(CONSTRAINTS) \
-	    $(SETUP) $(RC) $(DESIGN_DIR)/eco.tcl \
-	  --outputs $(OUT_DIR)/6_eco.odb \
-	  --command "input=6_route; for mode in $(ECO_MODES); do \
-	      ECO_MODE=\$$mode ECO_INPUT=\$$input $(OPENROAD) $(DESIGN_DIR)/eco.tcl || exit 1; input=6_eco; \
-	    done"
+	    $(SETUP) $(RC) $(DESIGN_DIR)/eco.tcl flow/lib/eco_run.tcl flow/lib/eco_common.tcl \
+	    flow/lib/eco_extract.tcl flow/lib/eco_route.tcl flow/lib/eco_report.tcl \
+	  --outputs $(OUT_DIR)/6_eco.odb $(OUT_DIR)/reports/eco_timing.txt \
+	  --command "$(OPENROAD) flow/lib/eco_run.tcl"
 
-finish: route
+finish: eco
 	@$(STAMP) finish --stamp $(OUT_DIR)/.finish.stamp --log $(LOG_DIR)/6_finish.log \
-	  --inputs $(OUT_DIR)/6_route.odb $(SETUP) flow/lib/finish.tcl flow/lib/finish.py \
+	  --inputs $(OUT_DIR)/6_eco.odb $(SETUP) flow/lib/finish.tcl flow/lib/finish.py \
 	  --outputs $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.gds \
 	    $(OUT_DIR)/reports/routed.png \
 	  --command "$(OPENROAD) flow/lib/finish.tcl && \

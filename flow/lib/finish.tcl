@@ -7,7 +7,7 @@ if {[info exists ::env(THREAD_COUNT)] && $::env(THREAD_COUNT) ne ""} {
   set_thread_count $::env(THREAD_COUNT)
 }
 
-load_stage 6_route slow
+load_stage 6_eco slow
 
 # Thin the row fill
 # Filler cells carry little Activ and GatPoly, and fill shapes may not

@@ -1,177 +1,356 @@
-# Zapala-SRP ECO on the routed database
-#
-# One mode per session (ECO_MODE), as in the clock tree stage, because the
-# timer keeps one set of constraints per session. Each session reads the
-# routed database, extracts its wires at the slow and the fast corner,
-# repairs hold (and setup in func) against that extraction, legalizes the
-# new cells, routes the nets that changed and writes 6_eco.odb. A mode with
-# nothing to repair writes the database unchanged.
+# Zapala-SRP routed ECO
 
 source flow/lib/common.tcl
+source [file join $flow_lib_dir eco_common.tcl]
 
-if {[info exists ::env(THREAD_COUNT)] && $::env(THREAD_COUNT) ne ""} {
-  set_thread_count $::env(THREAD_COUNT)
-}
-
+# Pick the mode and the input
+# The timer keeps one set of constraints per session, so each mode is
+# repaired in a session of its own, on the database that the previous
+# mode wrote and on wires that flow/lib/eco_extract.tcl extracted from it.
 set mode $::env(ECO_MODE)
 if {$mode ni {func shift capture}} {
   error "eco: ECO_MODE must be func, shift or capture, not $mode"
 }
 set input $::env(ECO_INPUT)
-set hold_margin 0.05
-set setup_margin 0.0
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set stage_start [clock seconds]
 
-load_stage $input {slow fast}
+# Margins
+# On r13 this extraction and timing give sign-off's worst slacks and its
+# slew and capacitance counts to within 1 ps, so the margins only cover the
+# nets that the repair changes, which are timed on global-route estimates
+# until the next extraction. Hold buffers sit on short nets, where 0.03 ns
+# is enough. The setup repair of the S3 remaining count read +0.045 ns on
+# its estimates and -0.049 ns once routed and extracted, so setup keeps
+# 0.1 ns.
+set setup_margin 0.1
+set hold_margin 0.03
+set hold_delay_cell sg13g2_dlygate4sd1_1
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+eco_load $input
 source $rc_file
 apply_dont_use
 set_signal_layers
-set ::clock_tree_built 1
-read_constraints $mode
-set_propagated_clock [all_clocks]
+eco_time_mode $mode $input
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The platform has one set of extraction rules, so both corners read the
-# same wire RC, each with its own cells.
-proc extract_corners {name} {
-  global platform_dir out_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $out_dir/eco_${name}.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Decide what the mode needs
+# A mode is repaired when it misses, and then up to the margins.
+set worst_setup 1e9
+set worst_hold 1e9
+set limit_count 0
+foreach corner $eco_corners {
+  lassign [eco_worst $corner] setup hold
+  set worst_setup [expr {min($worst_setup, $setup)}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
+  incr limit_count [llength [lindex [eco_limit_pins max_slew $corner] 0]]
+  incr limit_count [llength [lindex [eco_limit_pins max_capacitance $corner] 0]]
 }
-
-# Report the worst slacks at both corners and return the worst hold
-proc report_slacks {label} {
-  global mode
-  set worst_hold 1.0
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-    set worst_hold [expr {min($worst_hold, $hold)}]
-    puts [format "eco: %s, %s at %s: worst setup %.3f ns, worst hold %.3f ns" $mode $label $corner $setup $hold]
-  }
-  return $worst_hold
-}
-
-extract_corners ${mode}_before
-set worst_hold [report_slacks "routed, extracted"]
-report_to eco_paths_${mode}_before.txt {
-  foreach corner {slow fast} {
-    puts "Hold, $corner corner, $mode mode, extracted"
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3
-  }
-}
-set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-if {$worst_hold >= $hold_margin && ($mode ne "func" || $worst_setup >= $setup_margin)} {
+eco_summary $mode "$input extracted, before repair"
+set open_count [llength [eco_open_nets $input]]
+set repair_setup [expr {$worst_setup < 0.0}]
+set repair_hold [expr {$worst_hold < 0.0}]
+if {!$repair_setup && !$repair_hold && $limit_count == 0 && $open_count == 0} {
   puts "eco: $mode needs no repair"
-  save_stage 6_eco
+  if {$input ne "6_eco"} {
+    file copy -force $out_dir/$input.odb $out_dir/6_eco.odb
+  }
   exit
 }
 
-# Record the cells and the connections before the repair
+# List the stronger sizes of a cell that may be used
+proc stronger_cells {master} {
+  global dont_use_cells
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} {
+    return {}
+  }
+  set cells {}
+  foreach stronger {2 4 8 16} {
+    if {$stronger <= $size} {
+      continue
+    }
+    set name ${family}_$stronger
+    if {[get_lib_cells -quiet */$name] eq ""} {
+      continue
+    }
+    set usable 1
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# Find the weak drivers on the paths that miss setup
+# repair_timing builds its buffer trees from the global routes, which it
+# cannot rebuild from the routed wires of some nets (RSZ-0075), and its
+# pin swaps read better on the old wires than they route. On r13 it left
+# the S3 remaining count at -0.049 ns behind sg13g2_xnor2_1 _15765_, which
+# has no stronger size and drove 164 fF at a 2.1 ns slew. Each driver on a
+# missing path (extracted, slow corner) with an output slew over 1 ns and
+# no stronger size gets a buffer after it once repair_timing is done.
+proc weak_drivers {slew_limit} {
+  set paths {}
+  foreach end [sta::find_timing_paths -path_delay max -scenes [sta::find_scene slow] \
+                 -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_full_name [get_property $end startpoint]]
+    set names {}
+    foreach pin [[$end path] pins] {
+      lappend names [get_full_name $pin]
+      if {[lindex $names end] eq $start} {
+        break
+      }
+    }
+    lappend paths $names
+  }
+  set drivers [dict create]
+  foreach names $paths {
+    foreach name $names {
+      set pin [get_pins $name]
+      if {[sta::pin_direction $pin] eq "output" && [get_property $pin slew_max] > $slew_limit} {
+        set inst [$pin instance]
+        if {[stronger_cells [get_name [$inst liberty_cell]]] eq ""} {
+          dict set drivers [get_full_name $inst] $name
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+set weak [expr {$repair_setup ? [weak_drivers 1.0] : {}}]
+
+# Record every cell and connection
 proc cell_states {} {
   global block
   set states [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isCore]} {
-      dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+      dict set states [$inst getName] \
+        [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
     }
   }
   return $states
 }
 
-proc net_states {} {
+proc net_pins {} {
   global block
-  set states [dict create]
+  set pins [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set pins {}
+    set names {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    dict set states [$net getName] [lsort $pins]
+    dict set pins [$net getName] [lsort $names]
   }
-  return $states
+  return $pins
 }
 
-# Repair
-# The fill cells leave the rows first, so that the hold buffers find room.
+# Open the global routes for changes
+# The fill cells leave the rows first, so that new cells find room. The
+# layer adjustments are the route stage's.
 remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental -allow_congestion
-set before [cell_states]
-set nets_before [net_states]
-if {$mode eq "func" && $worst_setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
+
+# Resize or buffer the drivers of nets over a limit
+# repair_design judges each net on its own wire estimate and not on the
+# extracted wires, so on r13 it left fanout12123/X at 658 fF against 600 fF
+# and buffered other nets instead. Each driver of a net that breaks a slew
+# or capacitance limit at either corner here gets the smallest stronger
+# cell of its family that clears the limits on the extracted wires, or a
+# buffer after it when no size does. The next extraction checks them again.
+proc limit_drivers {} {
+  global eco_corners
+  set drivers [dict create]
+  foreach corner $eco_corners {
+    foreach kind {max_slew max_capacitance} {
+      foreach violation [lindex [eco_limit_pins $kind $corner] 0] {
+        set net [get_nets -quiet -of_objects [get_pins [lindex $violation 0]]]
+        if {$net eq ""} {
+          continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [$pin instance]] [list $pin $net]
+        }
+      }
+    }
+  }
+  return $drivers
 }
-if {$worst_hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -match_cell_footprint
+
+# Tell whether a net still breaks a limit at the slow corner, which binds
+proc net_over_limits {net} {
+  set name [get_full_name $net]
+  foreach kind {max_slew max_capacitance} {
+    foreach violation [lindex [eco_limit_pins $kind slow] 0] {
+      if {[get_full_name [get_nets -of_objects [get_pins [lindex $violation 0]]]] eq $name} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set limit_cells {}
+set limit_buffers 0
+if {$limit_count > 0} {
+  dict for {name driver} [limit_drivers] {
+    lassign $driver pin net
+    set inst [$pin instance]
+    set master [get_name [$inst liberty_cell]]
+    set fixed 0
+    foreach cell [stronger_cells $master] {
+      replace_cell $inst $cell
+      if {![net_over_limits $net]} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      lappend limit_cells "$name $master to [get_name [$inst liberty_cell]]"
+      continue
+    }
+    replace_cell $inst $master
+    incr limit_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -buffer_name eco_limit_${mode}_$limit_buffers -net_name eco_limit_${mode}_net_$limit_buffers
+    lappend limit_cells "$name $master, buffer eco_limit_${mode}_$limit_buffers after it"
+  }
+  puts "eco: $mode resized [expr {[llength $limit_cells] - $limit_buffers}] drivers and buffered $limit_buffers for slew and capacitance"
+  foreach line $limit_cells {
+    puts "eco:   $line"
+  }
+}
+
+# Repair setup, then hold
+set setup_buffers 0
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+  dict for {name pin_name} $weak {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [stronger_cells [get_name [[$pin instance] liberty_cell]]] ne ""} {
+      continue
+    }
+    incr setup_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -buffer_name eco_setup_${mode}_$setup_buffers -net_name eco_setup_${mode}_net_$setup_buffers
+    puts "eco: buffer eco_setup_${mode}_$setup_buffers after $pin_name"
+  }
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -match_cell_footprint
+}
+
+# Mend the hold endpoints that the repair left
+# repair_timing -hold can give up on a few endpoints (RSZ-0064). Each gets
+# one delay cell right ahead of its pin, if its setup slack leaves room.
+# The names are collected first, because any further timing query or
+# insertion invalidates the paths found (the timer then stops on an
+# assertion).
+set hold_pins {}
+if {$repair_hold} {
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin * 1e-9}]] {
+    lappend hold_pins [get_full_name [$path pin]]
+  }
+}
+set mended 0
+foreach name $hold_pins {
+  set setup_slack [get_property [get_pins $name] slack_max]
+  if {$setup_slack < 1.0} {
+    puts [format "eco: hold at %s left, setup slack %.3f ns" $name $setup_slack]
+    continue
+  }
+  incr mended
+  insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $name] \
+    -buffer_name eco_hold_${mode}_$mended -net_name eco_hold_${mode}_net_$mended
+  puts "eco: delay cell ahead of $name"
+}
+
+# Legalize the new and resized cells
+# Every cell that kept its master and place is locked, so only the cells
+# that the repair added or changed can move.
+set cells_repaired [cell_states]
+dict for {name state} $cells_repaired {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
 }
 detailed_placement
-set after [cell_states]
+dict for {name state} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $state 3]
+  }
+}
 
-# Take the wires off every net whose pins changed or moved
+# Take the wires off every net whose pins moved or changed
+set cells_after [cell_states]
 set touched [dict create]
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
+set changed_cells 0
+set new_cells 0
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    if {[lrange [dict get $cells_before $name] 0 2] eq [lrange $state 0 2]} {
+      continue
+    }
+    incr changed_cells
+  } else {
+    incr new_cells
   }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
-dict for {name pins} [net_states] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
   }
 }
-# The router's own wires to the SRAM and pad pins, which lie off its
-# track grid, end in diagonal steps that it cannot read back (DRT-1010),
-# so those nets are routed again in every round too.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
+foreach name [eco_unwire_open_nets $input] {
+  dict set touched $name 1
 }
 set unwired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "eco: [dict size $touched] nets touched, $unwired wires taken off"
+set removed_cells 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed_cells
+  }
+}
+puts "eco: $mode added $new_cells cells, changed $changed_cells, removed $removed_cells"
+puts "eco: $mode took the wires off $unwired of [dict size $touched] touched nets"
 global_route -end_incremental -allow_congestion
 
-# Fill and route the changed nets
+# Fill the rows and route the changed nets
 filler_placement $filler_cells
 global_connect
-detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -verbose 1
+set marker_count [eco_detailed_route $report_dir/eco_${mode}_drc.rpt]
 set antenna_nets [check_antennas]
-puts "eco: $mode, $antenna_nets antenna nets after the route"
+puts "eco: $mode, $marker_count router violations, $antenna_nets antenna nets"
 
-extract_corners ${mode}_after
-report_slacks "after repair, extracted"
 save_stage 6_eco
 puts "eco: $mode done in [expr {[clock seconds] - $stage_start}] s"

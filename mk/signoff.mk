@@ -80,6 +80,9 @@ layout-checks-bad:
 	  env DB=$(LAYOUT_DATABASE) WORKLOAD=shift SCALE=4 SCALES=1.0 SCRATCH=$(CHECK_DIR)/bad/shift_ir \
 	  $(OPENROAD) $(LAYOUT_CHECKS)/workload_ir.tcl || status=1; \
 	$(MAKE) --no-print-directory workload-ir-bad || status=1; \
+	$(EXPECT_FAILURE) row-fill-bad $(CHECK_DIR)/bad/row_fill.log "FAIL row fill" \
+	  env ROW_FILL_CHECK=$(LAYOUT_DATABASE) ROW_FILL_CASE=gap SCRATCH=$(CHECK_DIR)/bad \
+	  $(OPENROAD) flow/lib/finish.tcl || status=1; \
 	exit $$status
 
 # Full sign-off

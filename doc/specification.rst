@@ -927,10 +927,16 @@ power is 2% / 1.25 = 1.6%.
      - sign-off IR
    * - Shift: every scan flop toggling in every shift cycle
      - 27 mW
-     - shift IR script on the same grid
+     - ``make workload-ir`` on the same grid
 
-The functional workload is the heavier one and sets the grid. Its activity
-comes from the testbench's sustained workload run.
+The power figures above are the estimates from before layout. On the
+routed chip (run r15) the shift workload is the heavier one: 74.0 mW of core
+power at 50 MHz, against 63.1 mW for the functional workload over the
+testbench's sustained stream (55.7 mW by the sign-off's power run, which
+reads the SRAMs' typical-only Liberty power and so undercounts their
+accesses). The functional activity comes from the window between the
+workload run's ``sustained_start_ns`` and ``sustained_end_ns`` figures, and
+``make workload-ir`` judges both workloads against the limit.
 
 Scan chains
 -----------

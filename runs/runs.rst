@@ -123,13 +123,31 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 681,605
    * - r13 hold margin 0.1 ns, repairs after hold
      - e35c093
-     - sign-off (SIGNOFF FAIL), run of record
+     - sign-off (SIGNOFF FAIL)
      - -0.135
      - see record
      - -0.394 (capture, slow)
      - 0
      - 0 router; deck: 2 (pSD.b, pSD.k)
      - 591,852
+   * - r14 routed ECO stage, sign-off's Liberty, test-mode input timing
+     - 2eee8ea
+     - sign-off (SIGNOFF FAIL on stale pending rows)
+     - +0.218
+     - 0.000
+     - +0.029 (fast)
+     - 0
+     - 0 router; deck: 2 (pSD.b, pSD.k)
+     - 593,031
+   * - r15 row fill without one-site gaps
+     - 3258d90
+     - sign-off (SIGNOFF OPEN), run of record
+     - +0.218
+     - 0.000
+     - +0.029 (fast)
+     - 0
+     - 0 router; deck: 0
+     - 593,031
 
 r02 and r03 ran scripts that were changed before their first commit, so
 their commit is the one that first holds the fixed scripts. The clock tree

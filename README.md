@@ -11,7 +11,7 @@ eight SRAM macros and four staggered scan shift groups.
 
 ![routed chip](runs/routed.png)
 
-The picture shows the routed chip of run r11 (routing layers over the cell
+The picture shows the routed chip of run r15 (routing layers over the cell
 outlines, before fill): the two signature banks along the north edge with
 their pins facing south, the four mask banks in the centre-west with their
 pins facing one channel, the receive logic in the band west of them, the
@@ -19,30 +19,36 @@ log banks in the south-east and the logic between them.
 
 ## Targets and results
 
-Figures come from run r13 (commit e35c093, `make signoff`), the sign-off
+Figures come from run r15 (commit 3258d90, `make signoff`), the sign-off
 command's run on the routed, filled and sealed chip at every mode and
-corner, unless a row names another run. The design is not signed off: the
-run ended SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
+corner, unless a row names another run. r15 redid the finish stage and
+every check on the build of r14 (commit 2eee8ea, from an empty build
+folder), whose earlier stages had the same inputs. The design is not
+signed off: the run ended SIGNOFF OPEN, with clock slew and the routing
+check's `top_layer` item open, and the project's clock report fails on
+core skew. Each is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 100 MHz, setup met at every corner | setup -0.135 ns at the slow corner in func (8 endpoints, the S3 remaining-count update), -0.023 ns in capture (1 endpoint) | r13 |
-| Hold | met at every corner in every mode | -0.191 ns at the fast corner (19 fail-buffer scan inputs); -0.394 ns in capture at the slow corner on receive inputs | r13 |
-| Shift rate | one word per core cycle | 100% (`bench_shift_rate_pct`) | r13 bench |
-| Record rate | one record per cycle with work | 100% (`bench_record_rate_pct`) | r13 bench |
-| Fail-stop latency | at most 12 core cycles | 11.05 cycles (`bench_fail_stop_cycles`) | r13 bench |
-| Instances | 16,156 planned (first synthesis at depth 30), at most 32,400 | 16,156 at synthesis | r13 |
+| Core clock | 100 MHz, setup met at every corner | worst setup +0.218 ns (func, slow); 45,049 timed endpoints | r15 |
+| Hold | met at every corner in every mode | worst hold +0.029 ns (fast) | r15 |
+| Slew, capacitance, antennas | the kit's limits | 0 pins over, 0 antenna nets | r15 |
+| Shift rate | one word per core cycle | 100% (`bench_shift_rate_pct`) | r15 bench |
+| Record rate | one record per cycle with work | 100% (`bench_record_rate_pct`) | r15 bench |
+| Fail-stop latency | at most 12 core cycles | 11.05 cycles (`bench_fail_stop_cycles`) | r15 bench |
+| Instances | 16,156 planned (first synthesis at depth 30), at most 32,400 | 16,156 at synthesis, 24,912 placed | r15 |
 | `FAIL_BUFFER_DEPTH` | 12 to 30, the top of the range | 30 | r01 |
-| Core and die | 52% at the floorplan, square core | core 1844.64 um square, die 2570.40 um square, 52.1% at the floorplan | r13 |
+| Core and die | 52% at the floorplan, square core, die at most 6,607,000 um2 | core 1844.64 um square, die 2570.40 um square (6,606,956 um2), 57.7% placed and routed | r15 |
 | Scan chains | four, within 2% | 1371 to 1374 flops, 0.22% apart | r13 |
-| Global route | no overflow | 0 overflow after the clock tree, 3.13 m of wire | r13 |
-| Detailed route | clean | 0 router violations; 1 antenna net after two repair rounds (ratio 238 against 200) | r13 |
-| Insertion delay, skew | 3.5 ns from the pad, 0.7 ns | latest flop 2.886 ns (func) and 3.113 ns (shift) from the clock pad's core-side pin at the slow corner; core skew 0.937 ns at slow (missed) and 0.446 ns at fast; group 0 0.709 ns within itself (missed), other groups within 0.67 ns; SRAM clock pins within 0.2 ns of their capture registers (own clock report, extracted) | r13 |
-| Port registers, clock slew | sign-off clocks check | port skew met; clock slew 168.6 ps at 8 receive register pins at the typical corner (limit 150 ps) | r13 |
-| Power, IR drop | 1.6% at the simulated power | 9.82 mW on the workload run, averaged over the whole run (no window is set, so the SPI set-up time is averaged in); static drop 0.13% (1.57 mV) | r13 |
-| Shift IR workload | 1.6% | 79.7 mW shift workload, VDD 1.044%, VSS 0.792% (own check) | r13 |
-| DRC, LVS | clean | one pSD.b and one pSD.k marker; LVS 24 of 24 | r13 |
-| Coverage | 90% lines and branches | 99.8% lines, 98.9% branches, in CI | r13 |
+| Global route | no overflow | 0 overflow after the clock tree | r14 |
+| Detailed route and ECO | clean | 0 router violations after the route and ECO stages | r14 |
+| Insertion delay, skew | 3.5 ns from the pad, 0.7 ns | latest flop 2.647 ns from the clock pad's core-side pin at the slow corner; core skew 0.746 ns at slow (missed) and 0.415 ns at fast; every group within 0.7 ns (own clock report, extracted) | r15 |
+| Port registers, clock slew | sign-off clocks check | port skew met; clock slew 201.7 ps at 26 clock pins at the typical corner (limit 150 ps) | r15 |
+| Power, IR drop | 1.6% at the simulated power | 55.7 mW over the sustained window of the workload run (37,564 to 77,594 ns); static drop 0.478% | r15 |
+| Workload IR | 2% at 1.25 times the heavier workload | shift 74.0 mW, VDD 0.798% and VSS 0.718% at 1.25 times (heavier); func 63.1 mW with SRAM power by access, VDD 0.641% at 1.25 times (own check, `make workload-ir`) | r15 |
+| DRC, LVS | clean | 0 markers; LVS 24 of 24 | r15 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches, in CI | r15 |
+| Mutants | caught | 28 of 30 in the general draw, 17 of 20 in control logic | r15 |
 
 ## Building and testing
 
@@ -60,7 +66,10 @@ document check. The stages can be run one at a time:
 | `make groute` | `4_groute.odb`: global route and its timing |
 | `make cts` | `5_cts.odb`: clock tree and repair in all three modes |
 | `make route-global` | `5_route_global.odb`: antenna diodes at the SRAMs, global route, repair on its parasitics, row fill |
-| `make route`, `make finish`, `make views` | detailed route with antenna repair, filled and sealed GDS, hand-off views |
+| `make route` | `6_route.odb`: detailed route with antenna repair |
+| `make eco` | `6_eco.odb`: setup, hold, slew and capacitance repaired in every mode on extracted parasitics, routed again |
+| `make finish`, `make views` | filled and sealed GDS with row-fill check, views of each corner and mode |
+| `make handoff` | after `make signoff`: the hand-off folder with GDS, LEF, Liberty, netlist, SPEF, SDC, pinout and IR reports, each read back |
 | `make signoff` | the whole chip from a clean checkout, the sign-off run and the project's own checks |
 | `make ci` | the checks above |
 
@@ -75,7 +84,7 @@ project's sign-off. Only a run that ends in SIGNOFF PASS is signed off.
 date are kept), then `signoff run` on every mode and corner, and then the
 project's own checks: the scan shift simulation, the four-state reset
 simulation, clock insertion and skew by group and corner with clock slew,
-TopMetal2 spacing, the shift IR workload, chain balance and the signal
+TopMetal2 spacing, power and IR drop of the func and shift workloads, chain balance and the signal
 layer check. Each own check has a bad input that it is seen to reject
 (`make layout-checks-bad`, `make scan-sim-bad`, `make reset-sim-bad`).
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
@@ -103,6 +112,8 @@ its effect.
 - `doc/interface.rst`: ports, SPI frames, registers, memory map and the
   outcome of every collision.
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
+- `doc/integration.rst`: supplies, reset, clocks, board and tester timing,
+  chains, power and IR by workload, for the card designer and the test floor.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -110,48 +121,41 @@ its effect.
 Closed on this commit:
 
 - The full-size chip runs from RTL to a routed, filled and sealed GDS with
-  hand-off views (GDS, LEF, Liberty at three corners, the scan-inserted
-  netlist, SPEF at three corners, SDC for func, shift and capture) in one
-  `make signoff`, and the sign-off command judges it in every mode and at
-  every corner (r13). Passed: lock, design, bench, coverage, mutants, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-  lvs, parasitics, corners, sdc, constrained, exceptions and goals.
-- The project's own checks on r13: scan shift simulation, four-state reset simulation, TopMetal2 spacing, shift IR (1.044% on VDD), chain balance and signal layers pass; the clock report fails on core skew at the slow corner (0.937 ns against 0.7 ns) and on group 0 (0.709 ns).
-- The RTL is frozen (see above), with 99.8% line and 98.9% branch coverage
-  in CI and mutants caught 27 of 30 in the general draw and 17 of 20 in
-  control logic.
-- `make ci` passes in a clean clone with an empty HOME (10 steps).
+  hand-off views in one `make signoff`, with the routed ECO stage (`make
+  eco`) between detailed route and finish. The sign-off command judges it
+  in every mode and at every corner (r15). Passed: lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, antenna, power, ir, drc, lvs, parasitics,
+  corners, slack, electrical, sdc, constrained, exceptions and goals.
+- The project's own checks on r15: scan shift simulation, four-state reset
+  simulation, TopMetal2 spacing, workload IR (shift and func), chain
+  balance and signal layers pass.
+- `make handoff` collects and reads back the hand-off views of the judged
+  database; on r13 the hand-off netlist, SPEF and SDC gave exactly the
+  sign-off slack.
+- The RTL is frozen (see above).
+- `make ci` passes in a clean clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup misses by 0.135 ns in func at the slow corner (8 endpoints) and by
-  0.023 ns in capture; hold misses by 0.191 ns at the fast corner on 19 scan
-  inputs of the fail buffer and by 0.394 ns in capture on receive inputs.
-  Repair runs on global-route parasitics, which read these paths about
-  0.3 ns better than the extraction, and the ECO stage on the routed
-  database (`make eco`, `flow/zapala_srp/eco.tcl`) is not in the chain: on
-  the r09 database its detailed route first stopped on the router's own
-  diagonal steps at SRAM and pad pins and then started with 191,277
-  violations, so it was stopped.
-- Slew over the limit at 6 pins and capacitance at 14 (at most 391.5 fF),
-  clock slew of 168.6 ps at 8 receive register pins at the typical corner,
-  and one antenna net (ratio 238 against 200) after two repair rounds.
-- The kit's deck finds one pSD.b marker at 1,839.99, 1,050.84 um, where the finish stage's fill alignment leaves one empty site beside a buffer, and one pSD.k marker at 1,710.48, 786.24 um, where two lone one-site fill cells fill a row piece one site wide beside the log banks' halos.
-- The bench's shift run fails on the final netlist: it drives functional
-  traffic with `scan_en` high, which the scan-inserted netlist answers by
-  shifting its chains, and the SRAM enables then write whatever the chains
-  carry. The chip has no write inhibit on its SRAMs during shift; that is a
-  design change for the next RTL release, with a reason from this report.
-- The routing check's `top_layer` item counts the port pins on the bond
-  pads as signal nets above Metal5 (a `tool:` row; `make signal-layers`
-  stands in).
-- Three mutants survive in the general draw (an inverted g3 mux input, an
-  inverted stagger inverter input, an inverted clock gate test pin) and
-  three in control logic; they are listed in the sign-off report.
-- Core clock skew at the slow corner is 0.937 ns on the routed chip against
-  0.7 ns (0.666 ns at the clock tree stage on placement parasitics), and
-  group 0 spans 0.709 ns.
-- The sign-off power run averages the whole workload run (9.82 mW), set-up
-  included, so it understates the sustained stream that the IR limit is
-  meant for; a [power] window on the sustained part is still to be set.
-  The shift workload (79.7 mW) is checked by `make shift-ir` at 1.044%.
+- Clock slew reaches 201.7 ps at 26 clock pins at the typical corner
+  against the sign-off's 150 ps (worst `u_core.u_mask.s0_resp[21]_reg/CLK`),
+  and core clock skew at the slow corner is 0.746 ns against 0.7 ns. The
+  clock tree is unchanged since r13; the ECO stage repairs data nets only.
+- The routing check's `top_layer` item counts the 64 port pins on the bond
+  pads' TopMetal2 as signal nets above Metal5 (a `tool:` row, tried again
+  with signoff 1.6d; `make signal-layers` stands in and passes).
+- The placement and global-route estimates still use the platform's wire
+  values, which read the worst setup paths about 1.2 ns better than the
+  extraction (r14: +0.303 ns at global route, -0.876 ns extracted); the ECO
+  stage closes the gap on the routed chip.
+- Two mutants survive in the general draw and three in control logic (r15).
+  The stagger delay input held low acts only in shift, where the RTL has no
+  chains; the scan shift simulation's `step_stuck_low` case catches its
+  netlist twin. The mask S2 clock gate's inverted test pin is equivalent at
+  the RTL's pins and breaks chain 0 on the netlist (`s2_gate_test_pin_inverted`).
+  `run_start` held low in `s1_valid`, bank 0's `read_here` without
+  `read_bank` and bank 1's capture enable held high were each found
+  equivalent at the pins by reasoning, which no run can show.
+- No release run has been made; the hand-off views were read back only on
+  r13.

@@ -11,9 +11,9 @@ The functions, registers and port budgets are in the Zapala-SRP
 specification and the Zapala-SRP interface specification, which this guide
 cites by section instead of repeating them.
 
-Every figure below comes from run r13 (commit e35c093), the run of record.
-That run ended SIGNOFF FAIL, and its misses are listed under Known limits and
-open items.
+Each figure below names the run that made it. The run of record is r15
+(commit 3258d90), which ended SIGNOFF OPEN with two items open, listed under
+Known limits and open items.
 
 
 Hand-off views
@@ -58,16 +58,17 @@ The constraints do not propagate the clocks themselves. Set
 ``set_propagated_clock [all_clocks]`` after you read them, as the sign-off
 timing does. With the netlist, the SPEF and the sign-off's copy of the
 standard-cell Liberty, OpenSTA gives exactly the sign-off slack in every mode
-at the slow and fast corners (run r13). The kit's own standard-cell Liberty is
-a newer revision and reads up to 0.29 ns less setup slack (func, slow corner,
--0.426 ns against -0.135 ns) and 0.022 ns less hold slack at the fast corner
-(-0.213 ns against -0.191 ns).
+at the slow and fast corners (run r15). The kit's own standard-cell Liberty is
+a newer revision and reads up to 0.24 ns less setup slack (func, slow corner,
+-0.020 ns against +0.218 ns) and 0.028 ns less hold slack at the fast corner
+(+0.001 ns against +0.029 ns). Time the netlist with the sign-off's copy,
+which every stage of the flow reads too.
 
-The Liberty models reproduce the netlist's output timing exactly. Their input
-setup and hold constraints are single values characterized at the edge of the
-specification's board driver, and they leave out the 5% on-chip variation
-derates. They therefore read the input slack 0.09 to 0.29 ns better than the
-netlist does (run r13). Keep that margin in a card-level analysis.
+The Liberty models reproduce the netlist's output timing within 0.03 ns.
+Their input setup and hold constraints are single values characterized at
+the edge of the specification's board driver, and they leave out the 5%
+on-chip variation derates. They therefore read the input slack 0.09 to
+0.27 ns better than the netlist does (run r15). Keep that margin in a card-level analysis.
 
 
 Supplies
@@ -259,10 +260,12 @@ rising to a falling group passes its bit in the same cycle and adds no cycle
      - 0 (1), extra flop, 3 (1,313), 2 (55), 0 (1)
 
 The lengths count the extra flops and lie within 0.22% of each other (run
-r13, chains stitched at placement). The SRAM clocks are held in shift, but
-the SRAMs have no write inhibit in test mode, so a capture cycle writes
-whatever the chains loaded into the SRAM enables and data. Load the masks
-again after a scan test before you start a functional run.
+r15, chains stitched at placement). Every SRAM access is blocked while
+``scan_en`` is high, so the memories keep their contents through shift. A
+capture edge is different: the SRAM enables, addresses and data then come
+from scan flops that hold the loaded pattern, so a capture can write any
+word. Load the masks again after a scan test before you start a functional
+run, as the specification's test protocol says.
 
 
 Power and IR drop
@@ -275,7 +278,7 @@ and feeds each rail at its five pads, as the sign-off IR check does. It
 writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
 ``IR_PICTURE_DIR=doc`` it renews the two maps below.
 
-.. list-table:: Core power and static drop, typical corner, run r13
+.. list-table:: Core power and static drop, typical corner, run r15
    :header-rows: 1
    :widths: 40 30 30
 
@@ -283,97 +286,80 @@ writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
      - Functional workload
      - Shift workload
    * - Activity
-     - whole workload run (446.8 us), no window set
+     - sustained stream of the workload run (37,564 to 77,594 ns)
      - every scan flop toggling each 20 ns cycle
    * - Clock (mW)
-     - 5.45
-     - 12.85
+     - 12.82
+     - 12.78
    * - Sequential (mW)
-     - 3.77
+     - 14.41
      - 44.39
    * - Combinational (mW)
-     - 0.34
-     - 16.94
+     - 2.99
+     - 16.87
    * - SRAM macros (mW)
-     - 3.35 (estimate)
+     - 32.91 (estimate)
      - 0.00
    * - Core total (mW)
-     - 12.91 (estimate)
-     - 74.17
+     - 63.14 (estimate)
+     - 74.04
    * - VDD drop at 1x
-     - 1.78 mV, 0.15% (estimate)
-     - 7.92 mV, 0.66%
+     - 6.16 mV, 0.51% (estimate)
+     - 7.66 mV, 0.64%
    * - VSS drop at 1x
-     - 1.58 mV, 0.13% (estimate)
-     - 7.16 mV, 0.60%
+     - 5.49 mV, 0.46% (estimate)
+     - 6.89 mV, 0.57%
    * - VDD drop at 1.25x
-     - 2.23 mV, 0.19% (estimate)
-     - 9.90 mV, 0.83%
+     - 7.70 mV, 0.64% (estimate)
+     - 9.57 mV, 0.80%
    * - VSS drop at 1.25x
-     - 1.98 mV, 0.16% (estimate)
-     - 8.94 mV, 0.75%
-   * - Worst place at 1.25x
-     - VDD at (1,336.8, 1,326.4) um, VSS at (1,472.4, 1,232.7) um
-     - VDD at (1,325.5, 1,213.4) um, VSS at (1,325.5, 1,209.6) um
+     - 6.87 mV, 0.57% (estimate)
+     - 8.61 mV, 0.72%
+   * - Worst place
+     - VDD at (1,689.8, 1,463.4) um, VSS at (1,094.9, 1,723.9) um
+     - VDD at (1,325.3, 1,198.3) um, VSS at (1,329.1, 1,383.5) um
 
-The shift workload is the heavier one on these figures and stays within the
-limit with a margin of more than half. The pads draw a further 0.20 mW
-(functional) and 18.6 mW (shift) from their own supplies, which the core grid
-does not carry.
+The shift workload is the heavier one and stays within the limit with a
+margin of more than half. The pads draw a further 0.43 mW (functional) and
+18.6 mW (shift) from their own supplies, which the core grid does not carry.
 
-The functional figures are not final. No window is set on the sustained
-stream of the workload run yet, so the set-up and the reads after the stream
-are averaged in. The stream covers about a tenth of the run, so its own power
-lies well above the whole-run average. The SRAM power is an estimate from the
-typical corner alone: each rising edge of a macro's gated clock is taken as
-one access at the read or write energy of the kit's typical SRAM Liberty. The
-timer's own figure for the same activity is 0.06 mW, because it weighs each
-access energy by the independent chances of the enable states. In shift the
-SRAM clocks are held, so the SRAMs draw leakage alone.
-
-The drop is solved with the kit's sheet and via resistances. ``make
-shift-ir`` reports 79.7 mW and 1.044% on VDD for the shift workload (run
-r13), because it takes the resistances that the flow's parasitic estimate
-saved into the database and the timer's activity on the held SRAM clocks.
-Their Metal1 sheet resistance is ten times the kit's and their via
-resistance a tenth of it.
+The SRAM power of the functional workload is an estimate from the typical
+corner alone: each rising edge of a macro's gated clock is taken as one
+access at the read or write energy of the kit's typical SRAM Liberty. The
+timer's own figure for the same activity is 25.1 mW, and the sign-off power
+run, which uses it, gives 55.7 mW for the chip. In shift the SRAM clocks are
+held, so the SRAMs draw leakage alone. The drop is solved with the kit's
+sheet and via resistances.
 
 .. figure:: ir_vdd.png
    :alt: VDD drop map of the shift workload
 
-   VDD drop of the shift workload at 1.25 times its power (run r13). The
+   VDD drop of the shift workload at 1.25 times its power (run r15). The
    outlined boxes are the SRAMs and the five VDD pads. White areas of the
    core hold no cell.
 
 .. figure:: ir_vss.png
    :alt: VSS drop map of the shift workload
 
-   VSS drop of the shift workload at 1.25 times its power (run r13), with the
+   VSS drop of the shift workload at 1.25 times its power (run r15), with the
    five VSS pads outlined.
 
 
 Known limits and open items
 ===========================
 
-The following items of run r13 are open. Each is listed with its figure in
+The following items of run r15 are open. Each is listed with its figure in
 the project's pending list, and the README gives the state of the work.
 
-* Setup misses by 0.135 ns in func at the slow corner (8 endpoints, the S3
-  remaining-count update) and by 0.023 ns in capture. Hold misses by 0.191 ns
-  at the fast corner on 19 scan inputs of the fail buffer. Until they are
-  closed, 100 MHz is not signed off at the slow corner.
-* Hold misses by 0.394 ns in capture at the slow corner on receive inputs.
-  Run r13 timed the test-mode inputs from 1.0 ns after the edge. The
-  constraints now time the tester's window from 5.0 ns, and the next sign-off
-  run gives its figure.
-* Slew is over its limit at 6 pins and capacitance at 14 pins, clock slew is
-  168.6 ps at 8 receive register pins at the typical corner (limit 150 ps),
-  and one net has an antenna ratio of 238 against 200.
-* The kit's DRC deck finds one pSD.b and one pSD.k marker in the GDS.
-* Core clock skew at the slow corner is 0.937 ns against 0.7 ns, and group 0
-  spans 0.709 ns.
-* The SRAMs have no write inhibit in test mode (see `Test mode`_).
-* The functional power has no sustained-stream window yet, and the SRAM power
-  rests on the typical SRAM Liberty (see `Power and IR drop`_).
+* Clock slew reaches 201.7 ps at 26 clock pins at the typical corner against
+  the sign-off's 150 ps, and core clock skew at the slow corner is 0.746 ns
+  against 0.7 ns (every group lies within 0.7 ns). Setup and hold are met in
+  every mode at every corner with these clocks (worst setup +0.218 ns, worst
+  hold +0.029 ns).
+* The sign-off routing check counts the port pins on the bond pads as signal
+  wires above Metal5. No signal wire or via lies above Metal5.
+* A capture edge can write any word of the SRAMs (see `Test mode`_). Load
+  the masks again after capture.
+* The SRAM power rests on the typical SRAM Liberty (see `Power and IR drop`_).
 * The Liberty models leave out the on-chip variation derates on inputs (see
   `Hand-off views`_).

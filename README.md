@@ -131,8 +131,8 @@ Closed on this commit:
   simulation, TopMetal2 spacing, workload IR (shift and func), chain
   balance and signal layers pass.
 - `make handoff` collects and reads back the hand-off views of the judged
-  database; on r13 the hand-off netlist, SPEF and SDC gave exactly the
-  sign-off slack.
+  database; on r15 the hand-off netlist, SPEF and SDC gave exactly the
+  sign-off slack in every mode at the slow and fast corners.
 - The RTL is frozen (see above).
 - `make ci` passes in a clean clone with an empty HOME.
 
@@ -157,5 +157,4 @@ Open (each with its figure in `signoff/pending`):
   `run_start` held low in `s1_valid`, bank 0's `read_here` without
   `read_bank` and bank 1's capture enable held high were each found
   equivalent at the pins by reasoning, which no run can show.
-- No release run has been made; the hand-off views were read back only on
-  r13.
+- No release run has been made.

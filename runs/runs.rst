@@ -148,6 +148,16 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 0
      - 0 router; deck: 0
      - 593,031
+   * - r16 calibrated wire values and clock tree, trials on r13's
+       placement
+     - a643ef2 with the changes of the next commit
+     - detailed route (trial), extracted
+     - +0.241
+     - see record
+     - -0.059 (func, slow)
+     - see record
+     - not run
+     - not recorded
 
 r02 and r03 ran scripts that were changed before their first commit, so
 their commit is the one that first holds the fixed scripts. The clock tree

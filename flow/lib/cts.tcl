@@ -2,11 +2,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Take the thread count from the caller when given
-if {[info exists ::env(FLOW_THREADS)]} {
-  set_thread_count $::env(FLOW_THREADS)
-}
-
 # Pick the step
 # The timer keeps one set of constraints per session, and a mode's case
 # analysis and false paths cannot be taken back. Each mode therefore gets
@@ -347,13 +342,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair one mode
-# Setup is repaired in func, where the period is shortest. Hold is
-# repaired in every mode, with both corners loaded.
+# Setup is repaired in func, where the period is shortest, and again in
+# test mode for the paths that only test mode times: the reset bypass from
+# rst_n in shift and capture read -0.227 ns here once the estimates
+# followed the extraction. Hold is repaired in every mode, with both
+# corners loaded.
 if {$step eq "repair"} {
   if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
   }
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -match_cell_footprint
   detailed_placement
 

@@ -145,11 +145,17 @@ check_placement -verbose -report_file_name $report_dir/route_check_placement.txt
 
 # Reserve routing resources
 # Crowding Metal2 slows detailed routing most, so it gives up the largest
-# share of its tracks.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# share of its tracks. At 0.65 and 0.5 on Metal2 and Metal3 the clock nets
+# leaving the fail-buffer gates ran two to three times their Steiner length,
+# which cost 0.3 ns of core skew. The smaller reserve takes the detailed
+# route from 22 to 30 minutes on four threads.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Route the clock nets on Steiner trees
+set_routing_alpha -clock_nets 0.0
 
 # Route globally
 # The route goes on with what overflow is left after thirty rounds, so the

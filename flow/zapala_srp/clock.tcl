@@ -329,6 +329,124 @@ if {[split_over_fanout $tree_root_cell 8] > 0} {
   detailed_placement
 }
 
+proc pins_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [instance_center [db_instance [get_cells -of_objects $pin]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [clear_of_macros [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]]
+}
+
+# Move the last buffers to their sinks
+# The builder leaves the last buffer of a branch at its branch point, which
+# in r13 stood up to 1.2 mm from the registers it drove. On the receive
+# registers in the north-west that wire gave 168.6 ps of clock slew at the
+# typical corner. Each buffer that drives only clock pins moves to
+# their centre, so the long wire is driven by the level above into one
+# buffer input. Buffers that drive clock gates stay, because the gates
+# already stand at their own registers.
+proc move_last_buffers {limit} {
+  global block
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clock_split)} [$inst getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+      if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+        set count 0
+        break
+      }
+      lassign [instance_center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lassign [instance_center $inst] x y
+    if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) > $limit} {
+      place_near $inst [clear_of_macros $centre]
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "clock: moved [move_last_buffers 60.0] last buffers to their sinks"
+detailed_placement
+
+# Split the last nets that spread too far
+# Some gated trees of the mask unit got no sink clusters from the builder,
+# and one last buffer drove registers 650 um apart, which gave 162 ps of
+# clock slew at the typical corner when extracted. Such loads are halved
+# along the wider side until each part lies within the radius, down to
+# single registers, and every part gets a buffer of its own at its centre.
+proc halve_points {points radius} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || max($width, $height) <= 2.0 * $radius} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halve_points [lrange $sorted 0 [expr {$middle - 1}]] $radius] \
+    [halve_points [lrange $sorted $middle end] $radius]]
+}
+
+proc split_spread_nets {cell radius} {
+  global block
+  set split 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|clock_split)} [$inst getName]]} {
+      lappend candidates [[$inst findITerm X] getNet]
+    }
+  }
+  foreach net $candidates {
+    set points {}
+    foreach iterm [net_loads $net] {
+      if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+        set points {}
+        break
+      }
+      lappend points [concat [instance_center [$iterm getInst]] [list $iterm]]
+    }
+    if {[llength $points] < 3} {
+      continue
+    }
+    set parts [halve_points $points $radius]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    foreach part $parts {
+      set pins {}
+      foreach point $part {
+        lappend pins [sta_pin [lindex $point 2]]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [pins_centre $pins] \
+        -buffer_name clock_spread_split -net_name clock_spread_split_net
+    }
+    incr split
+  }
+  return $split
+}
+puts "clock: split [split_spread_nets sg13g2_buf_8 100.0] last nets that spread too far"
+detailed_placement
+
 # Double width and spacing on the trunk and branches
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $ndr_nets {
@@ -340,15 +458,20 @@ foreach net $ndr_nets {
 # clock. Latencies are taken from the pad's p2c pin: the falling groups
 # start from the pad's falling edge there, so its falling delay is taken
 # off their pins and its rising delay off all others.
+
+# Pick a delay cell for a deficit
+# The largest delay cell is left to the stagger step, because the bench's
+# model gives every instance of it 0.5 ns, so a larger deficit is covered
+# over several rounds.
 proc delay_cell_for {deficit} {
-  if {$deficit > 0.8} {
-    return sg13g2_dlygate4sd3_1
-  } elseif {$deficit > 0.42} {
+  if {$deficit > 0.42} {
     return sg13g2_dlygate4sd2_1
   } elseif {$deficit > 0.3} {
     return sg13g2_dlygate4sd1_1
+  } elseif {$deficit > 0.14} {
+    return sg13g2_buf_2
   }
-  return sg13g2_buf_2
+  return sg13g2_buf_1
 }
 
 proc core_times {pins} {
@@ -418,14 +541,15 @@ proc report_spread {label} {
 }
 report_spread "tree built"
 
-# Strengthen the way to the latest registers of groups 1 and 3
-# Their shift insertion carries the step, so every tree buffer on the way
-# to a register within 0.06 ns of the latest one of its group is swapped
-# for the strongest buffer.
+# Strengthen the way to the latest registers of each group
+# Every tree buffer on the way to a register within 0.06 ns of the latest
+# one of its group is swapped for the strongest buffer. The latest
+# registers set the skew in every group, and in groups 1 and 3 also the
+# shift insertion, which carries the step.
 set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
-set times [core_times [concat [dict get $groups g1] [dict get $groups g3]]]
+set times [core_times $core_pins]
 set swapped {}
-foreach group {g1 g3} {
+foreach group {g0 g1 g2 g3} {
   set latest [lindex [time_range $times [dict get $groups $group]] 2]
   foreach pin [dict get $groups $group] {
     if {[dict get $times [get_full_name $pin]] < $latest - 0.06} {
@@ -449,7 +573,7 @@ foreach group {g1 g3} {
 dict for {name inst} $swapped {
   $inst swapMaster $strong_master
 }
-puts "clock: [dict size $swapped] tree buffers strengthened for groups 1 and 3"
+puts "clock: [dict size $swapped] tree buffers strengthened"
 settle
 report_spread "latest strengthened"
 
@@ -458,10 +582,11 @@ report_spread "latest strengthened"
 # registers at different times. A leaf net whose pins lie more than
 # leaf_window before the group's latest register is delayed. Where every
 # load of the net is early, the delay goes ahead of its driving buffer or
-# clock gate. Otherwise the early pins get a buffer of their own with the
-# delay ahead of it, because a delay cell that drives clock pins is slow
-# and uncertain.
-set leaf_window 0.35
+# clock gate and stands next to it: r13 put one at the registers, 235 um
+# from the buffer it drove, where it took 0.53 ns. Otherwise the early
+# pins get a buffer of their own at their centre with the delay ahead of
+# it, because a delay cell that drives clock pins is slow and uncertain.
+set leaf_window 0.3
 set balance_cells {}
 set times [core_times [concat {*}[dict values $groups]]]
 set leaf_target {}
@@ -501,8 +626,10 @@ for {set round 1} {$round <= 4} {incr round} {
         } elseif {$master eq "sg13g2_slgcp_1"} {
           set points [list [sta_pin [$driver findITerm CLK]]]
         }
+        set location [instance_center $driver]
       }
       if {$points eq ""} {
+        set location [pins_centre $loads]
         set inst [db_instance [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
           -location $location -buffer_name clock_${group}_leaf -net_name clock_${group}_leaf_net]]
         lappend balance_cells $inst
@@ -529,9 +656,12 @@ for {set round 1} {$round <= 4} {incr round} {
 # One skew budget covers all four groups in func. A group whose earliest
 # pin lies more than group_window before the latest core pin is delayed
 # at its root, by no more than keeps its own latest pin below that one.
-# The window leaves 0.1 ns of the budget, because every delay spent here
-# on group 1 or 3 is also spent on their shift insertion.
-set group_window 0.6
+# The window is about the widest group's own skew, so the four groups come
+# out about as wide together as that group alone. Routing added 0.3 ns to
+# the skew of r13 (0.71 to 1.02 ns extracted at the slow corner), which the
+# rest of the budget must hold. Every delay spent here on group 1 or 3 is
+# also spent on their shift insertion.
+set group_window 0.4
 foreach group {g0 g1 g2 g3} {
   set delay_point($group) [list [sta_pin [[lindex [dict get $group_branch $group] 0] findITerm A]]]
 }
@@ -543,7 +673,7 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign [time_range $times [dict get $groups $group]] low mean high
     set deficit [expr {min($latest - $group_window + 0.05 - $low, $latest - $high)}]
     puts [format "clock: round %d, %s from %.3f to %.3f, %.3f short" $round $group $low $high $deficit]
-    if {$low >= $latest - $group_window || $deficit < 0.14} {
+    if {$low >= $latest - $group_window || $deficit < 0.07} {
       continue
     }
     set location [instance_center [lindex [dict get $group_branch $group] 0]]
@@ -645,16 +775,18 @@ set step_times [clock_latencies $step_pins]
 set step_delay [expr {[dict get $step_times slow [get_full_name [lindex $step_pins 1]]] - \
   [dict get $step_times slow [get_full_name [lindex $step_pins 0]]]}]
 
+# The func mean takes the pad's falling delay and the test inverters off
+# the falling groups, as core_times does. With the pad alone it read
+# 0.06 ns above the func mean that the report measures (2.90 against 2.84).
 proc aim_port_registers {} {
-  global groups core_pins step_delay falling_offset port_target late_latency
+  global groups core_pins step_delay port_target late_latency pad_rise
   set register_pins [all_registers -clock_pins]
   set latencies [clock_latencies $register_pins]
   set capture_mean [lindex [latency_summary $latencies $late_latency slow $register_pins] 2]
   set register_count [expr {double([llength $register_pins])}]
   set late_share [expr {([llength [dict get $groups g1]] + [llength [dict get $groups g3]]) / $register_count}]
-  set core_mean [lindex [latency_summary $latencies $late_latency slow $core_pins] 2]
-  set core_falling [expr {([llength [dict get $groups g2]] + [llength [dict get $groups g3]]) / double([llength $core_pins])}]
-  set func_mean [expr {$core_mean - $falling_offset * $core_falling}]
+  set core_times [dict values [core_times $core_pins]]
+  set func_mean [expr {$pad_rise + [tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
   set shift_mean [expr {$capture_mean + $step_delay * $late_share}]
   set port_target(g0) [expr {($func_mean + 0.3 + $shift_mean - 0.4) / 2.0}]
   set port_target(rx) [expr {$shift_mean - 0.22}]
@@ -686,9 +818,11 @@ foreach inst [port_registers] {
   lappend port_pins($group) $pin
 }
 
+# Delay the test branches
+# Without the largest delay cell the SPI branch needs five rounds.
 foreach group {rx spi} {
   set mux [expr {$group eq "rx" ? $rx_mux : $spi_mux}]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     set times [clock_latencies $port_pins($group)]
     set deficit [expr {$port_target($group) - [pin_mean $times $port_pins($group)]}]
     puts [format "clock: %s port registers %.3f short" $group $deficit]
@@ -704,6 +838,9 @@ foreach group {rx spi} {
 
 # Delay the port registers that are still early
 # The test branches moved the test-mode means, so the aim is taken again.
+# The early registers of a leaf get a buffer of their own at their centre,
+# with the delay ahead of it. A small buffer that drove such registers
+# itself, across 400 um of the receive band, read 200 ps of clock slew.
 aim_port_registers
 for {set round 1} {$round <= 3} {incr round} {
   set delayed 0
@@ -720,10 +857,18 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$deficit < 0.1} {
         continue
       }
-      set cell [expr {$deficit > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      set location [instance_center [db_instance [get_cells -of_objects [lindex $loads 0]]]]
-      lappend balance_cells [db_instance [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name clock_port_delay -net_name clock_port_delay_net]]
+      set driver [[[sta::sta_to_db_net $net] getFirstOutput] getInst]
+      if {![string match clock_port_leaf* [$driver getName]]} {
+        set driver [db_instance [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [pins_centre $loads] \
+          -buffer_name clock_port_leaf -net_name clock_port_leaf_net]]
+        lappend balance_cells $driver
+        set deficit [expr {$deficit - 0.12}]
+      }
+      if {$deficit >= 0.07} {
+        lappend balance_cells [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] \
+          -load_pins [list [sta_pin [$driver findITerm A]]] -location [instance_center $driver] \
+          -buffer_name clock_port_delay -net_name clock_port_delay_net]]
+      }
       incr delayed
     }
   }

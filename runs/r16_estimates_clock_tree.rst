@@ -1,13 +1,13 @@
-r14 Wire estimates and clock tree
+r16 Wire estimates and clock tree
 =================================
 
 The estimates that placement, the clock tree stage and the repairs on
 global routes rely on were calibrated to the sign-off extraction of r13,
 and the clock tree stage was reworked where r13's routed tree lost its
-skew. The new values are in ``flow/zapala_srp/rc.tcl``. The clock tree was
-built from the placement of r13 and routed in a trial folder, so no
-sign-off run belongs to this record. Unless a row says otherwise, timing
-is func mode, read with the sign-off's standard-cell Liberty and its
+skew. The new values are in ``flow/zapala_srp/rc.tcl``. The tree was built
+from the placement of r13 and routed in trial folders, so no sign-off run
+belongs to this record. Unless a row says otherwise, timing is func mode
+at the slow corner, read with the sign-off's standard-cell Liberty and its
 extraction recipe (kit rules, 20 ohm on Via1 to Via4), and latencies are
 taken from the ``clk_core`` port.
 
@@ -22,7 +22,7 @@ about 0.3 ns better than sign-off, and the clock tree was balanced on
 latencies that routing then moved by up to 0.4 ns.
 
 The layer values were fitted on r13's ``5_route_global.odb`` against the
-extracted SPEF of ``6_final.odb``: each net's global-route length on each
+extracted SPEF of ``6_final.odb``. Each net's global-route length on each
 layer and its global-route cuts were read from estimates with one unit
 value switched on at a time, and the extracted R and C of 21,316 nets were
 fitted to them. The global routes count about twice the Via1 cuts of the
@@ -39,7 +39,7 @@ endpoints. Capacitance follows the extraction's corners (1.12 at slow,
      - Extracted (``6_final.odb``)
      - Platform values
      - Calibrated
-   * - Worst setup, slow (ns)
+   * - Worst setup (ns)
      - -0.135
      - +0.155
      - -0.073
@@ -51,31 +51,31 @@ endpoints. Capacitance follows the extraction's corners (1.12 at slow,
      - 1.018 / 0.405
      - 0.749 / 0.538
      - 0.958 / 0.467
-   * - Flop latency, estimate less extraction, slow (ns)
-     - 
+   * - Flop latency, estimate less extraction (ns)
+     -
      - -0.31 to +0.20
      - -0.09 to +0.10
    * - Setup slack of the 500 worst endpoints, mean difference (ns)
-     - 
+     -
      - +0.212
      - -0.063
 
-The 0.05 ns aim is met on no single figure of r13 except by chance: each
-worst figure hangs on one net. The worst setup path runs through a
-631 um net whose extracted capacitance lies 28% above the fit (136.7 fF
-against 98 fF), and the worst hold and the fast skew through the root of
-one fail buffer entry. On the trial route below, where the estimate was
-read the same way, it landed within 0.05 ns of the extraction on skew at
-slow (0.727 against 0.697) and fast (0.486 against 0.469) and on hold
-(-0.223 against -0.187, -0.299 against -0.287), and 0.058 ns above it on
-setup (+0.367 against +0.425). No margin is kept in the values, so the
-repair margins of the route stage must cover the spread of single nets.
+On r13 the 0.05 ns aim is missed by 0.01 to 0.07 ns, because each worst
+figure hangs on one net: the worst setup path runs through a 631 um net
+whose extracted capacitance lies 28% above the fit (136.7 fF against
+98 fF), and the worst hold and the fast skew through the root of one fail
+buffer entry. On the last trial route below the estimate came within
+0.03 ns of the extraction on skew (0.520 against 0.504 ns, fast 0.208
+against 0.185) and hold (-0.067 against -0.059 ns, fast -0.014 against
+-0.011), and 0.08 ns above it on setup (+0.322 against +0.241 ns). No margin is kept in the values, so the repair margins of the
+route stage must cover the spread of single nets.
 
-The flow reads the kit's standard-cell Liberty (revision 0.1.4) and
-sign-off the platform's (0.1.3). On r13's worst setup path the kit's view
-reads 0.29 ns slower (-0.426 against -0.135 ns), so part of what was
-taken for wire error is a library difference. It is left as it is and
-listed as open.
+The trials read the kit's standard-cell Liberty (revision 0.1.4) in the
+flow and the platform's (0.1.3), as sign-off does, in the extraction. On
+r13's worst setup path the kit's view reads 0.29 ns slower (-0.426 against
+-0.135 ns), so part of what was taken for wire error is a library
+difference. Every stage now reads the platform's copy (commit 334ec56),
+which the next full run includes.
 
 Clock tree
 ----------
@@ -107,7 +107,7 @@ of the stagger step. Repair after the tree now repairs setup in shift and
 capture as well: with the calibrated values the reset bypass from
 ``rst_n`` read -0.227 ns there.
 
-.. list-table:: Clock tree stage, placement parasitics, slow corner unless stated
+.. list-table:: Clock tree stage, placement parasitics
    :header-rows: 1
 
    * - Figure
@@ -117,88 +117,125 @@ capture as well: with the calibrated values the reset bypass from
    * - Core skew in func, slow / fast (ns)
      - 0.719 / 0.436
      - 0.635 / 0.272
-     - 0.505 / 0.221
+     - 0.502 / 0.210
    * - Skew within g0, g1, g2, g3 in shift (ns)
      - 0.434, 0.345, 0.349, 0.349
      - 0.365, 0.344, 0.336, 0.338
-     - 0.342, 0.298, 0.267, 0.278
+     - 0.396, 0.298, 0.250, 0.278
    * - Latest flop of g1 and g3 in shift, from ``p2c`` (ns)
      - 3.241, 3.129
      - 3.167, 3.112
-     - 3.251, 3.297
+     - 3.251, 3.369
    * - Port registers from the mean, func / shift / capture (ns)
      - 0.288 / 0.407 / 0.183
      - 0.311 / 0.412 / 0.229
-     - 0.335 / 0.360 / 0.095
+     - 0.320 / 0.476 / 0.204
    * - SRAM clock pin against its capture flops (ns)
      - 0.134
-     - 
-     - 0.074
+     - 0.141
+     - 0.104
    * - Worst setup after repair, func / shift / capture (ns)
      - +0.235 / +0.427 / +0.427
      - +0.266 / -0.222 / -0.222
-     - +0.183 / +0.644 / +0.644
+     - +0.213 / +0.647 / +0.647
    * - Worst hold after repair, func / shift / capture (ns)
      - +0.057 / +0.189 / +0.057
      - +0.058 / +0.146 / +0.088
-     - +0.053 / +0.171 / +0.076
+     - +0.064 / +0.167 / +0.093
    * - Clock tree buffers and delay cells
      - 1,657
      - 1,541
-     - 2,148
+     - 2,112
    * - Stage time on four threads (s)
      - 184
      - 185
-     - 213
+     - 209
 
-Routing the same tree then showed what placement cannot see. The global
-router runs the clock nets from the driver towards each load, and with a
-few wide nets of the fail buffer and mask trees at two to three times
-their Steiner length one gated tree landed 0.6 ns late, a different one
-in each run. Steiner trees for the clock nets (``set_routing_alpha
--clock_nets 0.0``) and double spacing on the tree nets above the last
-buffers, both ahead of the first global route, kept those nets near their
-Steiner length.
+Routing
+-------
 
-.. list-table:: Routed trial of the new tree, extracted, func
+Routing the new tree showed what placement cannot see. With the route
+stage as it is, a few wide clock nets of the fail buffer and mask trees,
+which leave one crowded spot where the 30 fail buffer entries have their
+gates, were routed at two to three times their Steiner length, and one
+gated tree landed 0.6 ns late, a different one in each run. The global
+router already takes the clock nets ahead of the signal nets. Two things
+kept them near their Steiner length: Steiner trees for the clock nets
+(``set_routing_alpha -clock_nets 0.0``), and a smaller reserve on Metal2
+and Metal3 (0.45 and 0.3 in place of 0.65 and 0.5). Double spacing on
+the 1,150 clock nets that drive other clock cells helped in two of five
+global routes and not in the others, and it made the detailed route take
+137 minutes instead of 26.
+
+.. list-table:: Routed trials, extracted
    :header-rows: 1
 
    * - Figure
      - r13
-     - Route stage unchanged
+     - Route stage as it is
      - Steiner clock trees
-     - Steiner trees and tree rule
+     - Steiner clock trees, smaller reserve
    * - Core skew, slow / fast (ns)
      - 1.018 / 0.405
      - 0.899 / 0.491
-     - 
-     - 
-   * - Worst group skew, slow (ns)
-     - 0.766 (g0)
-     - 0.899 (g2)
-     - 
-     - 
-   * - Worst hold, slow / fast (ns)
+     - 0.846 / 0.529
+     - 0.504 / 0.185
+   * - Worst group skew in any mode, slow / fast (ns)
+     - 0.766 / 0.405
+     - 0.899 / 0.481
+     - 0.840 / 0.529
+     - 0.455 / 0.168
+   * - Core skew by the project's clock report, slow / fast (ns)
+     - 0.937 / 0.446
+     - 0.814 / 0.543
+     - 0.766 / 0.583
+     - 0.452 / 0.198
+   * - Worst hold in func, slow / fast (ns)
      - -0.084 / -0.191
      - -0.455 / -0.331
-     - 
-     - 
+     - -0.420 / -0.382
+     - -0.059 / -0.011
+   * - Worst setup in func (ns)
+     - -0.135
+     - +0.439
+     - +0.327
+     - +0.241
    * - Clock pin slew at typical, worst (ps)
      - 169.9
      - 114.5
+     - 132.2
+     - 143.6
+   * - Detailed route with antenna repair, four threads (min)
      - 
-     - 
+     - 24
+     - 22
+     - 30
+
+The second column routes the tree of the script before its last change,
+which halved last nets down to pairs only; the third and fourth route the
+final tree. In the last trial the latest flop lies 2.650 ns from the clock
+pad's core-side pin in func (3.033 ns from the ``clk_core`` port on the
+rising edge) and 3.302 ns in shift (4.279 ns from the port on the falling
+edge, pad included), at the slow corner by the project's clock report.
+Global-route estimates of the earlier tree read 0.924 ns of core skew with
+the route stage as it is, 0.611 ns with Steiner trees and 0.552 ns with
+both changes.
 
 Open and unchecked
 ------------------
 
-* The group 0 port registers (``u_status``) sit 0.335 ns from the func
-  mean, against the specification's 0.3 ns. The window between the func
-  and shift limits is 0.02 ns wide once groups 1 and 3 are lined up, and
-  the smallest step of the balancing is about 0.1 ns, so one of the two
-  limits is missed (r13 missed shift by 0.017 ns).
+* The group 0 port registers (``u_status``) sit 0.476 ns from the shift
+  mean at the clock tree stage, against the specification's 0.4 ns
+  (0.320 ns from the func mean, against 0.3 ns). Once groups 1 and 3 are
+  lined up, the window between the func and shift limits is 0.02 ns wide
+  and the smallest step of the balancing is about 0.1 ns, so one of the
+  two limits is missed (r13 missed shift by 0.017 ns).
 * The trials were not run through finish and sign-off: the extraction
   reads ``6_route.odb`` without fill, and the bench, gate-level
-  simulation and power were not run on the new tree, which holds 490
+  simulation and power were not run on the new tree, which holds 455
   more clock cells than r13's.
-* The flow's standard-cell Liberty differs from the sign-off's, as above.
+* The tree was built on r13's placement, which was placed with the
+  platform values; placement itself has not been run with the new ones.
+* The route stage changes were tried in copies of the route script only.
+* The fit was made while the flow still read the kit's standard-cell
+  Liberty, as above.

@@ -150,7 +150,7 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 593,031
    * - r16 calibrated wire values and clock tree, trials on r13's
        placement
-     - a643ef2 with the changes of the next commit
+     - 8c5ed8b (scripts), trials in a scratch folder
      - detailed route (trial), extracted
      - +0.241
      - see record

@@ -140,15 +140,24 @@ Open (each with its figure in `signoff/pending`):
 
 - Clock slew reaches 201.7 ps at 26 clock pins at the typical corner
   against the sign-off's 150 ps (worst `u_core.u_mask.s0_resp[21]_reg/CLK`),
-  and core clock skew at the slow corner is 0.746 ns against 0.7 ns. The
-  clock tree is unchanged since r13; the ECO stage repairs data nets only.
+  and core clock skew at the slow corner is 0.746 ns against 0.7 ns (r15).
+  The clock tree stage was reworked and the wire estimates calibrated to the
+  extraction after r15 (commit 8c5ed8b). On trial routes of r13's placement
+  the extracted core skew fell to 0.504 ns at slow and the worst clock slew
+  to 143.6 ps at typical (runs/r16), but no full run has taken these
+  changes yet, so the figures of the table above still stand. The trials
+  put the group 0 port registers 0.476 ns from the shift mean at the clock
+  tree stage, against 0.4 ns, which the next run must check.
 - The routing check's `top_layer` item counts the 64 port pins on the bond
   pads' TopMetal2 as signal nets above Metal5 (a `tool:` row, tried again
   with signoff 1.6d; `make signal-layers` stands in and passes).
-- The placement and global-route estimates still use the platform's wire
-  values, which read the worst setup paths about 1.2 ns better than the
-  extraction (r14: +0.303 ns at global route, -0.876 ns extracted); the ECO
-  stage closes the gap on the routed chip.
+- Estimates against extraction: in r14 the platform's wire values read the
+  worst setup paths about 1.2 ns better at global route than extracted
+  (+0.303 against -0.876 ns), which the ECO stage closed on the routed
+  chip. The calibrated values of commit 8c5ed8b came within 0.01 to
+  0.07 ns of the extraction on r13's databases and within 0.03 ns on skew
+  and hold (0.08 ns on setup) on the last trial route, short of the
+  0.05 ns aim on setup.
 - Two mutants survive in the general draw and three in control logic (r15).
   The stagger delay input held low acts only in shift, where the RTL has no
   chains; the scan shift simulation's `step_stuck_low` case catches its

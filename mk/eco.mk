@@ -29,19 +29,22 @@ eco-synth: eco-sources
 .PHONY: eco-plan eco-layout eco-finish eco-flow
 
 ECO_BASE := $(OUT_DIR)/6_final.odb
-ECO_SCRIPTS := flow/lib/release_eco_run.tcl flow/lib/release_eco.tcl flow/lib/release_eco_route.tcl \
+ECO_SCRIPTS := flow/lib/release_eco_run.tcl flow/lib/release_eco.tcl flow/lib/release_eco_route.py flow/lib/eco_wires.py \
   flow/lib/release_eco_antenna.tcl flow/lib/release_eco_limits.tcl flow/lib/eco_common.tcl \
   flow/lib/eco_extract.tcl flow/lib/eco_report.tcl
 
 # Plan of the edits
 # Reads release 1.0's final database and the patched netlist, and writes
 # the edits as a Tcl script with a summary of what they add and remove.
+# The standard cells' Liberty gives the cell functions that the plan
+# simulates to find the patched cones' nets that release 1.0 already has.
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 eco-plan: eco-synth finish
 	@$(STAMP) eco-plan --stamp $(ECO_OUT_DIR)/.plan.stamp --log $(ECO_LOG_DIR)/6_eco_plan.log \
-	  --inputs $(ECO_BASE) $(ECO_OUT_DIR)/1_synth_flat.json flow/lib/release_eco_plan.py \
+	  --inputs $(ECO_BASE) $(ECO_OUT_DIR)/1_synth_flat.json flow/lib/release_eco_plan.py flow/lib/eco_wires.py $(ECO_LIBERTY) \
 	  --outputs $(ECO_OUT_DIR)/eco_edits.tcl $(ECO_OUT_DIR)/reports/eco_plan.json \
 	  --command "mkdir -p $(ECO_OUT_DIR)/reports && openroad -python -exit flow/lib/release_eco_plan.py \
-	    --base $(ECO_BASE) --netlist $(ECO_OUT_DIR)/1_synth_flat.json \
+	    --base $(ECO_BASE) --netlist $(ECO_OUT_DIR)/1_synth_flat.json --liberty $(ECO_LIBERTY) \
 	    --edits $(ECO_OUT_DIR)/eco_edits.tcl --summary $(ECO_OUT_DIR)/reports/eco_plan.json"
 
 # Edit, place and route on release 1.0's final database
@@ -75,7 +78,7 @@ ECO_FROZEN := $(ECO_OUT_DIR)/frozen.toml
 eco-log: eco-finish
 	@$(STAMP) eco-log --stamp $(ECO_OUT_DIR)/.log.stamp --log $(ECO_LOG_DIR)/7_eco_log.log \
 	  --inputs $(ECO_BASE) $(ECO_OUT_DIR)/6_final.odb $(ECO_OUT_DIR)/reports/eco_plan.json \
-	    flow/lib/release_eco_log.py \
+	    flow/lib/release_eco_log.py flow/lib/eco_wires.py \
 	  --outputs $(ECO_OUT_DIR)/reports/release_eco_log.txt $(ECO_OUT_DIR)/frozen.toml \
 	  --command "openroad -python -exit flow/lib/release_eco_log.py --base $(ECO_BASE) \
 	    --eco $(ECO_OUT_DIR)/6_final.odb --plan $(ECO_OUT_DIR)/reports/eco_plan.json \
@@ -108,10 +111,20 @@ eco-checks:
 	$(MAKE) --no-print-directory scan-sim DB=$(ECO_LAYOUT) SCAN_WATCH=test_mode || status=1; \
 	exit $$status
 
-# The bench's test-mode run must also fail on release 1.0's synthesized
-# netlist, where a capture edge still writes the memories.
+# The plan must refuse a patched netlist that changes a register input
+# with test_mode low, and the bench's test-mode run must fail on release
+# 1.0's synthesized netlist, where a capture edge still writes the memories.
 eco-checks-bad: eco-sources
 	@status=0; \
+	mkdir -p build/checks/eco/bad; \
+	$(PYTHON) tests/eco_plan/swap_register_input.py $(ECO_OUT_DIR)/1_synth_flat.json \
+	  build/checks/eco/bad/1_synth_swapped.json || status=1; \
+	$(EXPECT_FAILURE) eco-plan-swapped build/checks/eco/bad/eco_plan_swapped.log \
+	  "eco_plan: the patch changes these register inputs with test_mode low" \
+	  openroad -python -exit flow/lib/release_eco_plan.py --base $(ECO_BASE) \
+	    --netlist build/checks/eco/bad/1_synth_swapped.json --liberty $(ECO_LIBERTY) \
+	    --edits build/checks/eco/bad/eco_edits_swapped.tcl --summary build/checks/eco/bad/eco_plan_swapped.json \
+	  || status=1; \
 	$(MAKE) --no-print-directory test-mode-inhibit-bad LAYOUT_DATABASE=$(ECO_LAYOUT) CHECK_DIR=build/checks/eco || status=1; \
 	$(EXPECT_FAILURE) eco-bench-release-1-0 build/checks/eco/bad/bench_release_1_0.log "gate-bench: run test=shift FAIL" \
 	  $(PYTHON) tests/gate_bench/run_gate_bench.py $(OUT_DIR)/1_synth.v +test=shift --work build/gate_bench/release_1_0 \

@@ -84,7 +84,9 @@ proc eco_connect {inst pin net} {
 proc eco_disconnect {inst pin} {
   [[find_inst $inst] findITerm $pin] disconnect
 }
+set removed_cells [dict create]
 proc eco_remove {name} {
+  dict set ::removed_cells $name 1
   set inst [find_inst $name]
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -99,6 +101,16 @@ proc eco_remove {name} {
     }
   }
 }
+set blockers {}
+proc eco_block {x y orient} {
+  global block db blockers
+  set name eco_blocker_[expr {[llength $blockers] + 1}]
+  set inst [odb::dbInst_create $block [$db findMaster sg13g2_fill_1] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend blockers $name
+}
 set placed [dict create]
 proc eco_place {name x y} {
   global placed
@@ -108,7 +120,7 @@ proc eco_place {name x y} {
   dict set placed $name 1
 }
 source $::env(ECO_EDITS)
-puts "release_eco: [llength $new_cells] cells added by the plan"
+puts "release_eco: [llength $new_cells] cells added by the plan, [llength $blockers] sites blocked"
 
 # Place each new cell at the centre of the pins it connects
 # Cells that connect only to other new cells take their places in later
@@ -239,6 +251,12 @@ dict for {name state} $cells_before {
 }
 legalize_new_cells
 
+# Free the blocked sites again
+foreach name $blockers {
+  odb::dbInst_destroy [$block findInst $name]
+}
+puts "release_eco: [llength $blockers] site blockers removed"
+
 # Take the wires off every net whose pins changed
 set cells_after [cell_states]
 set touched [dict create]
@@ -260,9 +278,45 @@ dict for {name state} $cells_after {
 if {$moved > 0} {
   error "release_eco: legalization moved $moved cells of release 1.0"
 }
+# A net that only lost pins of dead gates keeps its wire
+# The stubs to the removed pins stay, and the router never sees the net.
+# The global router takes the wire off every net whose pins changed, so
+# the kept wires are detached until it is done.
+set kept {}
+set pins_now [net_pins]
 foreach name [changed_nets] {
+  if {[dict exists $pins_before $name]} {
+    set lost {}
+    set gained 0
+    foreach pin [dict get $pins_now $name] {
+      if {[lsearch -exact [dict get $pins_before $name] $pin] < 0} {
+        set gained 1
+      }
+    }
+    foreach pin [dict get $pins_before $name] {
+      if {[lsearch -exact [dict get $pins_now $name] $pin] < 0} {
+        lappend lost [lindex [split $pin /] 0]
+      }
+    }
+    set dead_only [expr {!$gained}]
+    foreach inst $lost {
+      if {![dict exists $removed_cells $inst]} {
+        set dead_only 0
+      }
+    }
+    if {$dead_only && ![dict exists $touched $name]} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        $wire detach
+        lappend kept $net $wire
+      }
+      continue
+    }
+  }
   dict set touched $name 1
 }
+puts "release_eco: [expr {[llength $kept] / 2}] nets that only lost pins of dead gates keep their wires"
 set unwired 0
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
@@ -276,9 +330,12 @@ puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 puts "release_eco: [dict size $touched] nets changed, wires taken off $unwired"
 global_route -end_incremental -allow_congestion
+foreach {net wire} $kept {
+  $wire attach $net
+}
 
 # Fill the rows and save the unrouted changes
-# flow/lib/release_eco_route.tcl routes the changed nets.
+# flow/lib/release_eco_route.py routes the changed nets.
 filler_placement $filler_cells
 global_connect
 save_stage 6_eco_edit

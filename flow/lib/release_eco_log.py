@@ -2,10 +2,15 @@
 
 import argparse
 import json
+import os
 import re
+import sys
 from collections import Counter
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import wire_items  # noqa: E402
 
 FILL = re.compile(r"^sg13g2_(fill|decap)")
 
@@ -37,22 +42,13 @@ def net_pins(block):
 
 # List a net's wire shapes
 def wire_shapes(net):
-    wire = net.getWire()
-    if wire is None:
-        return []
-    path_iter = odb.dbWirePathItr()
-    path_iter.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
     shapes = []
-    while path_iter.getNextPath(path):
-        while path_iter.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                shapes.append((via.getName(), *item.getViaXY()))
-            else:
-                shapes.append((item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    for item in wire_items(net.getWire()):
+        if item.isVia():
+            via = item.getTechVia() or item.getVia()
+            shapes.append((via.getName(), *item.getViaXY()))
+        else:
+            shapes.append((item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
     return sorted(shapes)
 
 
@@ -84,6 +80,9 @@ def main():
     moved = sorted(n for n in pins_after
                    if n in pins_before and pins_before[n] == pins_after[n]
                    and wire_shapes(base.findNet(n)) != wire_shapes(eco.findNet(n)))
+    kept = sorted(n for n in changed
+                  if n in pins_before and wire_shapes(base.findNet(n)) == wire_shapes(eco.findNet(n)))
+    rewired = len(changed) - len(kept)
     plan = json.load(open(args.plan))
     planned = {c["cell"] for c in plan["copied"]} | {b["cell"] for b in plan["buffers"]}
     kinds = Counter()
@@ -105,6 +104,7 @@ def main():
         f"cells removed   {len(removed)} (dead gates of the replaced cones)",
         f"cells resized   {len(resized)}",
         f"nets changed    {len(changed)} (pins added or taken off)",
+        f"  of which      {len(kept)} keep their wires (they only lost pins of dead gates)",
         f"nets deleted    {len(deleted)} (outputs of the dead gates)",
         f"nets rerouted by the router beyond these  {len(moved)}",
         "",
@@ -122,7 +122,7 @@ def main():
         lines.append(f"  {row['pin']:28s} {row['cell']:18s} was on {row['from']}")
     with open(args.log, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:11]))
+    print("\n".join(lines[:12]))
 
     # Write the frozen table and the ECO's goals
     with open(args.frozen, "w") as handle:
@@ -140,8 +140,8 @@ def main():
         for figure, bound, note in (
                 ("cells_removed", plan["dead_gates"], "only the dead gates that the plan found"),
                 ("cells_added", len(added), "the copied cones, the test_mode buffers and the repair and antenna cells in the ECO log"),
-                ("nets_rerouted", len(changed) + len(deleted),
-                 "only the nets whose pins the ECO changed or that it deleted")):
+                ("nets_rerouted", rewired + len(deleted),
+                 "only the changed nets that the ECO gave new wires, and the deleted ones")):
             handle.write(f"# {note}\n[[goal]]\nfigure = \"{figure}\"\nmax = {bound}\n\n")
 
 

@@ -2,12 +2,16 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from collections import defaultdict, deque
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import wire_items  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[lh]|sdl)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
@@ -29,16 +33,131 @@ def combinational(master):
                 or PAD.match(master) or TIE.match(master) or PHYSICAL.match(master))
 
 
-def family(master):
-    return re.sub(r"_\d+$", "", master)
-
-
 def db_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def plain_name(name):
     return name.replace("\\[", "[").replace("\\]", "]")
+
+
+# Cell functions from Liberty
+# Each output's function becomes a Python expression on integers whose
+# bits are simulation vectors: "!" is "~", "*" is "&", "+" is "|".
+class Library:
+    CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
+    PIN = re.compile(r"^\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)")
+    FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
+
+    def __init__(self, path):
+        self.functions = {}
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                match = self.CELL.match(line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = self.PIN.match(line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = self.FUNCTION.match(line)
+                if match and cell and pin:
+                    self.functions.setdefault(cell, {})[pin] = self.compile(match.group(1))
+
+    @staticmethod
+    def compile(text):
+        names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+        code = re.sub(r"[A-Za-z_]\w*", lambda m: f"v[{m.group(0)!r}]", text)
+        code = code.replace("!", "~").replace("*", "&").replace("+", "|")
+        if code.strip() in ("0", "1"):
+            code = "0" if code.strip() == "0" else "-1"
+        return names, eval(f"lambda v: {code}")
+
+    def function(self, master, pin):
+        entry = self.functions.get(master, {}).get(pin)
+        if entry is None or any(n in ("IQ", "IQN") for n in entry[0]):
+            return None
+        return entry
+
+
+# Simulation vectors
+# Every leaf (a register, macro, pad or clock gate output, or an undriven
+# net) gets the same pseudo-random word in both netlists, drawn from its
+# name. The word mixes vectors where a leaf is 1 with a probability of a
+# half, of an eighth and of seven eighths, so that wide AND and OR terms
+# are exercised too.
+WIDTH = 1 << 14
+
+
+def leaf_word(key):
+    import hashlib
+    import random
+    generator = random.Random(hashlib.sha256(key.encode()).digest())
+    quarter = WIDTH // 4
+    half = generator.getrandbits(2 * quarter)
+    low = generator.getrandbits(quarter) & generator.getrandbits(quarter) & generator.getrandbits(quarter)
+    high = generator.getrandbits(quarter) | generator.getrandbits(quarter) | generator.getrandbits(quarter)
+    return half | (low << (2 * quarter)) | (high << (3 * quarter))
+
+
+MASK = (1 << WIDTH) - 1
+
+
+# Free sites under held wires
+def blocked_sites(block, touched, freed, margin_um=0.3):
+    import bisect
+    rows = sorted({row.getOrigin()[1]: row for row in block.getRows()}.items())
+    row_ys = [y for y, _ in rows]
+    height = rows[0][1].getSite().getHeight()
+    width = rows[0][1].getSite().getWidth()
+    spans = defaultdict(list)
+
+    margin = round(margin_um * block.getDbUnitsPerMicron())
+
+    def add(x_min, y_min, x_max, y_max):
+        x_min, y_min, x_max, y_max = x_min - margin, y_min - margin, x_max + margin, y_max + margin
+        index = max(bisect.bisect_right(row_ys, y_min) - 1, 0)
+        while index < len(row_ys) and row_ys[index] <= y_max:
+            if row_ys[index] + height > y_min:
+                spans[row_ys[index]].append((x_min, x_max))
+            index += 1
+
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in touched:
+            continue
+        for item in wire_items(net.getWire()):
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                if re.match(r"Via[12]", via.getName()):
+                    box = via.getBBox()
+                    x, y = item.getViaXY()
+                    add(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            elif item.getTechLayer().getName() in ("Metal1", "Metal2"):
+                add(item.xMin(), item.yMin(), item.xMax(), item.yMax())
+    merged = {}
+    for y, row in spans.items():
+        row.sort()
+        union = [list(row[0])]
+        for x_min, x_max in row[1:]:
+            if x_min <= union[-1][1]:
+                union[-1][1] = max(union[-1][1], x_max)
+            else:
+                union.append([x_min, x_max])
+        merged[y] = ([span[0] for span in union], [span[1] for span in union])
+
+    blocked = []
+    for inst in sorted(block.getInsts(), key=lambda i: i.getName()):
+        if not re.match(r"^sg13g2_fill_", inst.getMaster().getName()) and inst.getName() not in freed:
+            continue
+        box = inst.getBBox()
+        starts, ends = merged.get(box.yMin(), ([], []))
+        for x in range(box.xMin(), box.xMax(), width):
+            last = bisect.bisect_left(starts, x + width) - 1
+            if last >= 0 and ends[last] > x:
+                blocked.append((x, box.yMin(), inst.getOrient()))
+    return blocked
 
 
 # Base database graph
@@ -162,6 +281,7 @@ def main():
     parser.add_argument("--top", default="zapala_srp")
     parser.add_argument("--edits", required=True, help="Tcl edit script to write")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--liberty", required=True, help="standard cell Liberty, for the cell functions")
     parser.add_argument("--cluster-um", type=float, default=150.0)
     args = parser.parse_args()
 
@@ -256,25 +376,100 @@ def main():
     endpoints = [e for e in endpoints if e[0] not in sram_gates]
     log(f"{len(endpoints)} register and clock gate inputs of the patched netlist read test_mode")
 
-    # Index the base gates by function and canonical inputs
-    gate_index = {}
-    for inst in block.getInsts():
-        master = inst.getMaster().getName()
-        if not combinational(master) or BUFFER.match(master):
+    # Simulate the base database as the ECO leaves it
+    # Every net gets a word of simulation vectors; a rewired inhibit input
+    # reads test_mode's word, so nets behind it carry their new function.
+    library = Library(args.liberty)
+    rewired_pins = {(t.getInst().getName(), t.getMTerm().getName()) for t in rewire.values()}
+    base_word = {}
+
+    def base_eval(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = current.getName()
+            if name in base_word:
+                stack.pop()
+                continue
+            iterm = base.driver.get(name)
+            entry = None if iterm is None else library.function(iterm.getInst().getMaster().getName(),
+                                                                iterm.getMTerm().getName())
+            if entry is None:
+                base_word[name] = leaf_word(name)
+                stack.pop()
+                continue
+            inst = iterm.getInst()
+            sources = {}
+            for pin in entry[0]:
+                if (inst.getName(), pin) in rewired_pins:
+                    sources[pin] = test_root
+                else:
+                    source = inst.findITerm(pin)
+                    if source is None or source.getNet() is None:
+                        sys.exit(f"eco_plan: {inst.getName()}/{pin} has no net in the base database")
+                    sources[pin] = source.getNet()
+            missing = [n for n in sources.values() if n.getName() not in base_word]
+            if missing:
+                if len(stack) > 100000:
+                    sys.exit(f"eco_plan: a combinational loop through {name}")
+                stack.extend(missing)
+                continue
+            stack.pop()
+            base_word[name] = entry[1]({pin: base_word[n.getName()] for pin, n in sources.items()}) & MASK
+
+    # Index every signal net of the base by its word
+    # A buffer tree's nets share a word: its root is taken.
+    by_word = {}
+    for net in sorted(block.getNets(), key=lambda n: n.getName()):
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getName() not in base.driver:
             continue
-        outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
-        if len(outputs) != 1 or outputs[0].getNet() is None:
-            continue
-        key = [family(master)]
-        complete = True
-        for iterm in inst.getITerms():
-            if iterm.isInputSignal():
-                if iterm.getNet() is None:
-                    complete = False
-                    break
-                key.append((iterm.getMTerm().getName(), base.canonical(iterm.getNet()).getName()))
-        if complete:
-            gate_index.setdefault(tuple(sorted(key[1:], key=str)) + (key[0],), outputs[0].getNet())
+        base_eval(net)
+        root = base.canonical(net)
+        base_eval(root)
+        by_word.setdefault(base_word[root.getName()], root.getName())
+    log(f"{len(by_word)} distinct functions among the base's nets ({WIDTH} vectors)")
+
+    # Words of the patched netlist's bits, with leaves read from the base
+    globals_word = patched_word = {}
+
+    def patched_eval(bit, words=None, fixed=None):
+        patched_word = words if words is not None else globals_word
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in patched_word:
+                stack.pop()
+                continue
+            if fixed is not None and current in fixed:
+                patched_word[current] = fixed[current]
+                stack.pop()
+                continue
+            if isinstance(current, str):
+                patched_word[current] = MASK if current == "1" else 0
+                stack.pop()
+                continue
+            driver = patched.driver.get(current)
+            if driver is None:
+                sys.exit(f"eco_plan: bit {current} ({patched.port_bits.get(current)}) has no driver in the patched netlist")
+            cell = patched.cells[driver[0]]
+            entry = library.function(cell["type"], driver[1])
+            if entry is None:
+                inst = base.inst(driver[0])
+                iterm = None if inst is None else inst.findITerm(driver[1])
+                if iterm is None or iterm.getNet() is None:
+                    sys.exit(f"eco_plan: {driver[0]}/{driver[1]} of the patched netlist has no net in the base database")
+                base_eval(iterm.getNet())
+                patched_word[current] = base_word[iterm.getNet().getName()]
+                stack.pop()
+                continue
+            inputs = {pin: cell["connections"][pin][0] for pin in entry[0]}
+            missing = [b for b in inputs.values() if b not in patched_word]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            patched_word[current] = entry[1]({pin: patched_word[b] for pin, b in inputs.items()}) & MASK
+        return patched_word[bit]
 
     # Map patched bits to base nets, copying the gates that have no match
     edits = []
@@ -326,6 +521,27 @@ def main():
                 mapped[current] = leaf_net(current)
                 stack.pop()
                 continue
+            # A bit whose function a base net already has reads that net,
+            # or its inverse through one new inverter; only the rest of the
+            # cone is copied.
+            word = patched_eval(current)
+            if word in by_word:
+                mapped[current] = ("base", by_word[word])
+                summary["reused"] += 1
+                stack.pop()
+                continue
+            if (~word & MASK) in by_word:
+                name = f"eco_inv_{len(new_gates) + 1}"
+                edits.append(f"eco_cell {name} sg13g2_inv_1")
+                edits.append(f"eco_net {name}_net")
+                edits.append(f"eco_connect {name} Y {name}_net")
+                edits.append(f"eco_connect {name} A {by_word[~word & MASK]}")
+                new_gates.append(name)
+                summary["copied"].append({"cell": name, "type": "sg13g2_inv_1", "from": "inverse of " + by_word[~word & MASK]})
+                summary["inverted"] = summary.get("inverted", 0) + 1
+                mapped[current] = ("new", f"{name}_net")
+                stack.pop()
+                continue
             cell = patched.cells[driver[0]]
             inputs = [(pin, bits[0]) for pin, bits in cell["connections"].items()
                       if cell["port_directions"][pin] == "input"]
@@ -335,13 +551,6 @@ def main():
                 continue
             stack.pop()
             mapped_inputs = [(pin, mapped[b]) for pin, b in inputs]
-            if all(kind == "base" for _, (kind, _) in mapped_inputs):
-                key = tuple(sorted(((pin, base.canonical(block.findNet(net)).getName())
-                                    for pin, (_, net) in mapped_inputs), key=str)) + (family(cell["type"]),)
-                if key in gate_index:
-                    mapped[current] = ("base", gate_index[key].getName())
-                    summary["reused"] += 1
-                    continue
             name = f"eco_cone_{len(new_gates) + 1}"
             net = f"{name}_net"
             edits.append(f"eco_cell {name} {cell['type']}")
@@ -356,6 +565,21 @@ def main():
             summary["copied"].append({"cell": name, "type": cell["type"], "from": driver[0]})
             mapped[current] = ("new", net)
         return mapped[bit]
+
+    # With test_mode low every changed register input keeps release 1.0's
+    # function (specification, Test protocol): its word with test_mode at 0
+    # must equal its present net's word.
+    low_words = {}
+    low = {b: 0 for b in test_bits}
+    changed_low = []
+    for name, pin, bit in endpoints:
+        current = base.inst(name).findITerm(pin).getNet()
+        base_eval(current)
+        if patched_eval(bit, low_words, low) != base_word[current.getName()]:
+            changed_low.append(f"{name}/{pin}")
+    log(f"{len(endpoints) - len(changed_low)} of {len(endpoints)} register inputs keep their function with test_mode low")
+    if changed_low:
+        sys.exit("eco_plan: the patch changes these register inputs with test_mode low: " + " ".join(changed_low))
 
     # Reconnect each changed register input
     old_nets = []
@@ -409,7 +633,7 @@ def main():
         edits.append(f"eco_remove {name}")
         summary["removed"].append(plain_name(name))
     log(f"{len(summary['endpoints'])} register inputs take a copied cone")
-    log(f"{len(new_gates)} gates copied, {summary['reused']} reused, {len(removed)} dead gates removed")
+    log(f"{len(new_gates)} gates copied or added as inverters, {summary['reused']} bits read from base nets of the same function, {len(removed)} dead gates removed")
 
     # Group the test_mode loads and give each group a buffer
     loads = []
@@ -461,6 +685,29 @@ def main():
         summary["buffers"].append({"cell": name, "loads": [f"{plain_name(i)}/{p}" for i, p, _, _ in group]})
         summary["buffers"][0]["loads"].append(f"{name}/A")
         log(f"{name} drives {len(group)} pins")
+
+    # Keep the new cells off sites under held wires
+    # The route holds every wire that the edits leave alone, a net that only
+    # loses the pins of dead gates included, so a new cell under one of them
+    # has pins the router cannot reach. Each free site (a fill cell's or a
+    # dead gate's) that such a Metal1 or Metal2 wire, or a Via1 or Via2,
+    # crosses or passes within 0.3 um gets a locked blocker while the new
+    # cells are legalized.
+    touched = set()
+    for line in edits:
+        words = line.split()
+        if words[0] == "eco_connect":
+            touched.add(words[3])
+        elif words[0] == "eco_disconnect":
+            touched.add(base.inst(plain_name(words[1])).findITerm(words[2]).getNet().getName())
+    for name in removed:
+        for iterm in block.findInst(name).getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                touched.add(iterm.getNet().getName())
+    blocked = blocked_sites(block, touched, removed)
+    edits.extend(f"eco_block {x} {y} {orient}" for x, y, orient in blocked)
+    summary["blocked_sites"] = len(blocked)
+    log(f"{len(blocked)} free sites lie under held wires and are blocked for the new cells")
 
     # Write the edit script
     with open(args.edits, "w") as handle:

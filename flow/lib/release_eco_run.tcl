@@ -11,7 +11,11 @@ proc session {script input {mode ""}} {
   set ::env(ECO_INPUT) $input
   set ::env(ECO_MODE) $mode
   puts "release_eco_run: [file tail $script] on $input[expr {$mode eq "" ? "" : ", $mode mode"}]"
-  exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr
+  if {[file extension $script] eq ".py"} {
+    exec [info nameofexecutable] -python -exit $script >@ stdout 2>@ stderr
+  } else {
+    exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr
+  }
 }
 
 proc read_lines {path} {
@@ -30,7 +34,7 @@ foreach name {eco_router.txt eco_antenna_count.txt} {
 proc route_edit {} {
   global flow_lib_dir
   set ::env(ECO_OUTPUT) 6_eco
-  session $flow_lib_dir/release_eco_route.tcl 6_eco_edit
+  session $flow_lib_dir/release_eco_route.py 6_eco_edit
 }
 session $flow_lib_dir/release_eco.tcl 6_eco
 route_edit
@@ -97,7 +101,7 @@ puts $channel [join $lines \n]
 puts $channel ""
 foreach name {eco_router.txt eco_antenna_count.txt} {
   if {[file exists $report_dir/$name]} {
-    puts $channel [lindex [read_lines $report_dir/$name] 0]
+    puts $channel [join [read_lines $report_dir/$name] \n]
   }
 }
 puts $channel "open nets $open_count"
@@ -106,6 +110,10 @@ puts $channel "run time [expr {[clock seconds] - $stage_start}] s"
 close $channel
 puts [join [read_lines $report_dir/release_eco.txt] \n]
 
+set router_line [lindex [read_lines $report_dir/eco_router.txt] 0]
+if {[lindex $router_line end] != 0} {
+  error "release_eco_run: the route ends with $router_line"
+}
 if {$open_count > 0} {
   error "release_eco_run: $open_count nets are still open after $route_passes route passes"
 }

@@ -189,10 +189,10 @@ index ffedbb5..1f3d1db 100644
      .req_write(req_write),
      .req_addr(req_addr),
 diff --git a/tb/zapala_srp_tb.sv b/tb/zapala_srp_tb.sv
-index 22c98ed..4f7a590 100644
+index 973c886..01aad15 100644
 --- a/tb/zapala_srp_tb.sv
 +++ b/tb/zapala_srp_tb.sv
-@@ -1668,15 +1668,41 @@ module zapala_srp_tb;
+@@ -1668,15 +1668,44 @@ module zapala_srp_tb;
    localparam real TEST_PERIOD_NS = 20.0;
    localparam int SHIFT_CYCLES = 1500;
    localparam int CAPTURE_EDGES = 2;
@@ -215,8 +215,11 @@ index 22c98ed..4f7a590 100644
 +  // edge after 8 and the compactor (9), which counts the record of channel 0
 +  // at edge 10 and one more at every edge after it. Record 1,024 is
 +  // channel 15 of vector 42, so bank 0 passes to the host at edge
-+  // 42 * 25 + 10 + 15. The status register, which loads on every second
-+  // edge, shows it 1 or 2 edges later.
++  // 42 * 25 + 10 + 15. The status register loads on every second edge,
++  // which the burst puts on the even edges, so the pins show the full bank
++  // at edge FULL_EDGES + 1. With group 2 on the rising edge, the fail
++  // buffer would pass each vector to the compactor one edge later, and the
++  // pins would show the full bank at edge FULL_EDGES + 3.
 +  localparam int FULL_EDGES = 42 * (4 + CAPTURE_GAP) + 10 + 15;
 +
 +  // Known memory words
@@ -241,7 +244,7 @@ index 22c98ed..4f7a590 100644
  
    // Follow the test protocol. The clock stops low and the reset is asserted
    // before test_mode moves, and scan_en moves one period later, well after
-@@ -1821,28 +1847,27 @@ module zapala_srp_tb;
+@@ -1908,28 +1937,27 @@ module zapala_srp_tb;
      fail($sformatf("%s: status[%0d] not %0b after %0d cycles", what, bit_index, level, cycles));
    endtask
  
@@ -285,7 +288,7 @@ index 22c98ed..4f7a590 100644
      // Start a run and watch the status pins
      test_frame(test_request(1'b1, ADDR_CONTROL, CONTROL_RUN_START), miso);
      wait_status(0, 1'b1, 40, "capture: status[0] rises");
-@@ -1873,15 +1898,194 @@ module zapala_srp_tb;
+@@ -1960,15 +1988,197 @@ module zapala_srp_tb;
        fail($sformatf("capture: status[3] rose %0d edges after the short pattern, expected 10 or 11", edges));
      end
  
@@ -294,15 +297,18 @@ index 22c98ed..4f7a590 100644
 -    wait_status(0, 1'b1, 40, "capture: status[0] rises again");
 -    test_word(1'b1, 1'b1, 24'h0);
 -    test_word(1'b1, 1'b0, 24'hFFFFFF);
--    test_word(1'b0, 1'b0, 24'h0);
--    repeat (RECORD_EDGES - 1) @(posedge clk_core);
 +    // Save signatures and fill log bank 0
 +    // The mask banks are idle in capture, so the compare uses the word that
 +    // each bank put out at its last func read. The known words were read
 +    // last, which makes position 2 compare every channel with or without
 +    // the macros. Groups 2 and 3 take every edge half a period after
-+    // groups 0 and 1, which the edge of the full bank shows.
++    // groups 0 and 1, which the edge of the full bank shows. The status
++    // register loaded at the edge that ended the wait for status[3], so
++    // with one idle word first its loads come on the even edges of the
++    // count below.
 +    note($sformatf("capture: %0d patterns failing on every channel", CAPTURE_PATTERNS));
+     test_word(1'b0, 1'b0, 24'h0);
+-    repeat (RECORD_EDGES - 1) @(posedge clk_core);
 +    fork
 +      for (int pattern = 0; pattern < CAPTURE_PATTERNS; pattern++) begin
 +        test_word(1'b1, 1'b1, 24'h0);
@@ -325,9 +331,8 @@ index 22c98ed..4f7a590 100644
 +    join
 +    repeat (40) @(posedge clk_core);
 +    note($sformatf("capture: status[1] rises %0d edges after the first failing word", edges));
-+    if (edges < FULL_EDGES + 1 || edges > FULL_EDGES + 2) begin
-+      fail($sformatf("capture: log bank 0 full after %0d edges, expected %0d or %0d", edges, FULL_EDGES + 1,
-+                     FULL_EDGES + 2));
++    if (edges != FULL_EDGES + 1) begin
++      fail($sformatf("capture: log bank 0 full after %0d edges, expected %0d", edges, FULL_EDGES + 1));
 +    end
 +    check_value("capture: status[0] at the end of the burst", status[0], 1'b1);
 +
@@ -488,7 +493,7 @@ index 22c98ed..4f7a590 100644
    endtask
  
    task automatic check_masks(input string where);
-@@ -1893,8 +2097,8 @@ module zapala_srp_tb;
+@@ -1980,8 +2190,8 @@ module zapala_srp_tb;
      end
    endtask
  
@@ -499,7 +504,7 @@ index 22c98ed..4f7a590 100644
    task automatic check_log_behind();
      int count;
      select_case(1);
-@@ -1902,28 +2106,17 @@ module zapala_srp_tb;
+@@ -1989,28 +2199,17 @@ module zapala_srp_tb;
      write_ok(ADDR_LOG_CONTROL, 32'h4);
      expect_read("LOG_COUNT0 of the short case", ADDR_LOG_COUNT0, count, 32'h7FF);
      check_bank(0, 0, count, 0);
@@ -529,7 +534,7 @@ index 22c98ed..4f7a590 100644
      // Shift without capture
      start_shift();
      shift_burst(SHIFT_CYCLES);
-@@ -1931,13 +2124,10 @@ module zapala_srp_tb;
+@@ -2019,13 +2218,10 @@ module zapala_srp_tb;
      leave_test_mode("after shift");
  
      // Check that shift kept the memories
@@ -544,7 +549,7 @@ index 22c98ed..4f7a590 100644
      end
  
      // Check that the function is back, with the log behind the new records
-@@ -1954,18 +2144,28 @@ module zapala_srp_tb;
+@@ -2042,18 +2238,28 @@ module zapala_srp_tb;
      check_statistics(1);
      check_signatures();
  

@@ -1740,15 +1740,102 @@ module zapala_srp_tb;
     #(period / 4.0);
   endtask
 
-  // Shift random words into rx_exp[3:0], the chain inputs
+  // Chain inputs and outputs of the last shift burst
+  logic [3:0] shift_in [SHIFT_CYCLES];
+  logic [3:0] shift_out [SHIFT_CYCLES];
+
+  // Shift random words into rx_exp[3:0], the chain inputs, and strobe the
+  // chain outputs on status[3:0]
   task automatic shift_burst(input int cycles);
     note($sformatf("shift burst of %0d cycles", cycles));
     for (int n = 0; n < cycles; n++) begin
       tester_drive_time();
       rx_exp[3:0] = 4'(random_next());
+      #(period * 0.35);
+      if (n < SHIFT_CYCLES) begin
+        shift_in[n] = rx_exp[3:0];
+        shift_out[n] = status;
+      end
     end
     tester_drive_time();
     rx_exp[3:0] = '0;
+  endtask
+
+  // Check the group clocks in shift
+  // The RTL and the synthesized netlist have no scan chains, so in shift
+  // their flops keep their function on the group clocks and the status
+  // pins hold the reset value. The final netlist shifts its chains to the
+  // status pins instead, so the burst decides which check applies.
+  task automatic check_shift();
+    int changes;
+    changes = 0;
+    for (int n = 1; n < SHIFT_CYCLES; n++) begin
+      if (shift_out[n] !== shift_out[n - 1]) begin
+        changes++;
+      end
+    end
+    if (changes == 0 && shift_out[0] === 4'h0) begin
+      check_shift_groups();
+    end
+    else begin
+      check_shift_chains();
+    end
+  endtask
+
+  // Read group 1 and group 3 registers in shift
+  // Every test frame starts from a chip reset. A logic clock gate passes
+  // every edge while scan_en is high, so the channel counts of slice A
+  // (group 1) and slice B (group 3) both count the cycles since that reset.
+  localparam int SHIFT_CHANNEL [2] = '{0, 23};
+
+  task automatic check_shift_groups();
+    logic [0:71] miso;
+    logic [31:0] count [2];
+    note("shift check: status pins held, no scan chains");
+    test_frame(test_request(1'b0, ADDR_ID, 32'h0), miso);
+    check_value("shift check: status byte of the ID read", miso[8:15], 8'h00);
+    check_value("shift check: result of the ID read", miso[32:39], RESULT_OK);
+    check_value("shift check: ID", miso[40:71], CHIP_ID);
+    for (int slice = 0; slice < 2; slice++) begin
+      test_frame(test_request(1'b0, ADDR_STATS + 16'(4 * SHIFT_CHANNEL[slice]), 32'h0), miso);
+      check_value($sformatf("shift check: result of the channel %0d count read", SHIFT_CHANNEL[slice]), miso[32:39],
+                  RESULT_OK);
+      count[slice] = miso[40:71];
+    end
+    note($sformatf("shift check: channel counts %0d (group 1) and %0d (group 3)", count[0], count[1]));
+    if (count[0] === 32'd0 || count[1] !== count[0]) begin
+      fail($sformatf("shift check: channel counts %0d (group 1) and %0d (group 3), expected equal and above 0",
+                     count[0], count[1]));
+    end
+  endtask
+
+  // Check that every chain passes rx_exp[k] to status[k]
+  // Bit n of the burst leaves status[k] in cycle n plus the chain length,
+  // and chains of about 1,370 flops leave at least CHAIN_OVERLAP bits.
+  localparam int CHAIN_OVERLAP = 64;
+
+  task automatic check_shift_chains();
+    note("shift check: status pins moved, scan chains");
+    for (int k = 0; k < 4; k++) begin
+      int length;
+      length = 0;
+      for (int candidate = 1; candidate <= SHIFT_CYCLES - CHAIN_OVERLAP && length == 0; candidate++) begin
+        bit same;
+        same = 1'b1;
+        for (int n = 0; n + candidate < SHIFT_CYCLES && same; n++) begin
+          same = shift_out[n + candidate][k] === shift_in[n][k];
+        end
+        if (same) begin
+          length = candidate;
+        end
+      end
+      if (length == 0) begin
+        fail($sformatf("shift check: status[%0d] does not pass the bits of rx_exp[%0d]", k, k));
+      end
+      else begin
+        note($sformatf("shift check: chain %0d passes rx_exp[%0d] to status[%0d] in %0d cycles", k, k, k, length));
+      end
+    end
   endtask
 
   // Capture with scan_en low, moved while clk_core is low and a quarter
@@ -1927,6 +2014,7 @@ module zapala_srp_tb;
     // Shift without capture
     start_shift();
     shift_burst(SHIFT_CYCLES);
+    check_shift();
     stop_core_clock();
     leave_test_mode("after shift");
 

@@ -142,10 +142,25 @@ module mask_miter (
     assign mutant.gen_bank[bank].u_sram.u_macro.read_word = mutant_word[bank];
   end
 
-  // Compare every output in every cycle
+  // Compare the outputs in every cycle
   always_comb begin
     assert (gold_out.fifo_read == mutant_out.fifo_read);
     assert (gold_out.s2_valid == mutant_out.s2_valid);
+`ifdef S2_VALID_READ
+    // Compare S2 data only while s2_valid is high, as compare_unit reads
+    // them. It is their only reader and masks each use with s2_valid. Its
+    // S3 word register loads on s2_valid, or with scan_en high, when every
+    // flop takes its scan input instead of S2 data.
+    if (gold_out.s2_valid) begin
+      assert (gold_out.s2_resp == mutant_out.s2_resp);
+      assert (gold_out.s2_exp == mutant_out.s2_exp);
+      assert (gold_out.s2_pstart == mutant_out.s2_pstart);
+      assert (gold_out.s2_first_start == mutant_out.s2_first_start);
+      assert (gold_out.s2_position == mutant_out.s2_position);
+      assert (gold_out.s2_pattern == mutant_out.s2_pattern);
+      assert (gold_out.s2_select == mutant_out.s2_select);
+    end
+`else
     assert (gold_out.s2_resp == mutant_out.s2_resp);
     assert (gold_out.s2_exp == mutant_out.s2_exp);
     assert (gold_out.s2_pstart == mutant_out.s2_pstart);
@@ -153,6 +168,7 @@ module mask_miter (
     assert (gold_out.s2_position == mutant_out.s2_position);
     assert (gold_out.s2_pattern == mutant_out.s2_pattern);
     assert (gold_out.s2_select == mutant_out.s2_select);
+`endif
     assert (gold_out.s2_mask0 == mutant_out.s2_mask0);
     assert (gold_out.s2_mask1 == mutant_out.s2_mask1);
     assert (gold_out.s2_mask2 == mutant_out.s2_mask2);

@@ -15,6 +15,7 @@ case "$mode" in
       "mask m93 m93 PASS"
       "compactor m96 m96 PASS"
       "compactor m101 m101 PASS"
+      "mask s2_sce s2_sce PASS"
     )
     ;;
   bad)
@@ -26,6 +27,8 @@ case "$mode" in
       "compactor m96_scan m96 FAIL"
       "compactor m96_unconstrained m96 FAIL"
       "compactor m101_unconstrained m101 FAIL"
+      "mask bad_s2_gate bad_s2_gate FAIL"
+      "mask s2_sce_unconstrained s2_sce FAIL"
     )
     ;;
   *)

@@ -9,6 +9,9 @@ import sys
 # Each mutant names its file, the source text it changes and the changed
 # text. The text must occur exactly once, so an edit of the RTL that moves
 # or rewrites the line stops the run instead of proving the wrong thing.
+# A mutant in one instance of a shared cell also gives a "cell" edit. The
+# changed cell is written as <cell>_mutant into the same output file, and
+# the module's own edit points that one instance at it.
 MUTANTS = {
     # Surviving mutants of the release 1.0 mutation run
     "m93": {
@@ -29,6 +32,18 @@ MUTANTS = {
         "old": "assign capture_enable = read_issued & (read_bank == 1'(bank));",
         "new": "assign capture_enable = (bank == 1) ? 1'b1 : read_issued & (read_bank == 1'(bank));",
     },
+    # Surviving mutant of the release 1.0 and 1.1 general draws
+    "s2_sce": {
+        "file": "rtl/mask_unit.sv",
+        "what": "test_enable inverted at pin SCE of u_s2_gate.u_cell",
+        "old": "clock_gate u_s2_gate (",
+        "new": "clock_gate_mutant u_s2_gate (",
+        "cell": {
+            "file": "rtl/clock_gate.sv",
+            "old": ".SCE(test_enable),",
+            "new": ".SCE(~test_enable),",
+        },
+    },
     # Changes that alter behaviour, for the runs that must fail
     "bad_m93_high": {
         "file": "rtl/mask_unit.sv",
@@ -48,7 +63,37 @@ MUTANTS = {
         "old": "assign log_addr[bank] = write_here[bank] ? write_index : read_index;",
         "new": "assign log_addr[bank] = write_here[bank] ? write_index : read_index ^ 10'd1;",
     },
+    "bad_s2_gate": {
+        "file": "rtl/mask_unit.sv",
+        "what": "enable inverted at pin GATE of u_s2_gate.u_cell",
+        "old": "clock_gate u_s2_gate (",
+        "new": "clock_gate_mutant u_s2_gate (",
+        "cell": {
+            "file": "rtl/clock_gate.sv",
+            "old": ".GATE(enable),",
+            "new": ".GATE(~enable),",
+        },
+    },
 }
+
+
+def mutated_module(path, old, new):
+    """Return the text of path with old replaced by new and the module renamed."""
+    source = pathlib.Path(path)
+    text = source.read_text()
+    module = source.stem
+
+    # Apply the change
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"mutate: '{old}' occurs {count} times in {source}, expected once")
+    text = text.replace(old, new)
+
+    # Rename the module so that both copies load together
+    text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+    if renamed != 1:
+        sys.exit(f"mutate: no 'module {module}' line in {source}")
+    return text
 
 
 def main():
@@ -58,20 +103,14 @@ def main():
     args = parser.parse_args()
 
     mutant = MUTANTS[args.mutant]
-    source = pathlib.Path(mutant["file"])
-    text = source.read_text()
-    module = source.stem
+    source = mutant["file"]
+    text = mutated_module(source, mutant["old"], mutant["new"])
 
-    # Apply the change
-    count = text.count(mutant["old"])
-    if count != 1:
-        sys.exit(f"mutate: '{mutant['old']}' occurs {count} times in {source}, expected once")
-    text = text.replace(mutant["old"], mutant["new"])
-
-    # Rename the module so that both copies load together
-    text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
-    if renamed != 1:
-        sys.exit(f"mutate: no 'module {module}' line in {source}")
+    # Append the changed cell copy
+    if "cell" in mutant:
+        cell = mutant["cell"]
+        text += "\n" + mutated_module(cell["file"], cell["old"], cell["new"])
+        source = f"{source} and {cell['file']}"
 
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)

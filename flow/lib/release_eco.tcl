@@ -278,45 +278,9 @@ dict for {name state} $cells_after {
 if {$moved > 0} {
   error "release_eco: legalization moved $moved cells of release 1.0"
 }
-# A net that only lost pins of dead gates keeps its wire
-# The stubs to the removed pins stay, and the router never sees the net.
-# The global router takes the wire off every net whose pins changed, so
-# the kept wires are detached until it is done.
-set kept {}
-set pins_now [net_pins]
 foreach name [changed_nets] {
-  if {[dict exists $pins_before $name]} {
-    set lost {}
-    set gained 0
-    foreach pin [dict get $pins_now $name] {
-      if {[lsearch -exact [dict get $pins_before $name] $pin] < 0} {
-        set gained 1
-      }
-    }
-    foreach pin [dict get $pins_before $name] {
-      if {[lsearch -exact [dict get $pins_now $name] $pin] < 0} {
-        lappend lost [lindex [split $pin /] 0]
-      }
-    }
-    set dead_only [expr {!$gained}]
-    foreach inst $lost {
-      if {![dict exists $removed_cells $inst]} {
-        set dead_only 0
-      }
-    }
-    if {$dead_only && ![dict exists $touched $name]} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        $wire detach
-        lappend kept $net $wire
-      }
-      continue
-    }
-  }
   dict set touched $name 1
 }
-puts "release_eco: [expr {[llength $kept] / 2}] nets that only lost pins of dead gates keep their wires"
 set unwired 0
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
@@ -330,9 +294,6 @@ puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 puts "release_eco: [dict size $touched] nets changed, wires taken off $unwired"
 global_route -end_incremental -allow_congestion
-foreach {net wire} $kept {
-  $wire attach $net
-}
 
 # Fill the rows and save the unrouted changes
 # flow/lib/release_eco_route.py routes the changed nets.

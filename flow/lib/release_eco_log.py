@@ -104,7 +104,7 @@ def main():
         f"cells removed   {len(removed)} (dead gates of the replaced cones)",
         f"cells resized   {len(resized)}",
         f"nets changed    {len(changed)} (pins added or taken off)",
-        f"  of which      {len(kept)} keep their wires (they only lost pins of dead gates)",
+        f"  of which      {len(kept)} keep release 1.0's wires",
         f"nets deleted    {len(deleted)} (outputs of the dead gates)",
         f"nets rerouted by the router beyond these  {len(moved)}",
         "",

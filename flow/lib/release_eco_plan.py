@@ -687,9 +687,8 @@ def main():
         log(f"{name} drives {len(group)} pins")
 
     # Keep the new cells off sites under held wires
-    # The route holds every wire that the edits leave alone, a net that only
-    # loses the pins of dead gates included, so a new cell under one of them
-    # has pins the router cannot reach. Each free site (a fill cell's or a
+    # The route holds every wire that the edits leave alone, so a new cell
+    # under one of them has pins the router cannot reach. Each free site (a fill cell's or a
     # dead gate's) that such a Metal1 or Metal2 wire, or a Via1 or Via2,
     # crosses or passes within 0.3 um gets a locked blocker while the new
     # cells are legalized.
@@ -702,7 +701,7 @@ def main():
             touched.add(base.inst(plain_name(words[1])).findITerm(words[2]).getNet().getName())
     for name in removed:
         for iterm in block.findInst(name).getITerms():
-            if iterm.isOutputSignal() and iterm.getNet() is not None:
+            if iterm.getNet() is not None:
                 touched.add(iterm.getNet().getName())
     blocked = blocked_sites(block, touched, removed)
     edits.extend(f"eco_block {x} {y} {orient}" for x, y, orient in blocked)

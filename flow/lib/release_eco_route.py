@@ -12,7 +12,7 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_wires import wire_items  # noqa: E402
 
-ROUNDS = 4
+ROUNDS = 8
 END_ITERATIONS = 8
 
 

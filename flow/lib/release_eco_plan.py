@@ -160,6 +160,123 @@ def blocked_sites(block, touched, freed, margin_um=0.3):
     return blocked
 
 
+# Prove matches of patched bits and base nets with ABC
+def prove_matches(candidates, patched, base, library, rewired_pins, test_root, stem, test_bits=None):
+    import subprocess
+    lines = []
+    names = {}
+    defined = set()
+    inputs = []
+
+    def signal(key):
+        if key not in names:
+            names[key] = f"s{len(names)}"
+        return names[key]
+
+    def table(entry, out, ins):
+        arguments = entry[0]
+        lines.append(".names " + " ".join(ins + [out]))
+        for row in range(1 << len(arguments)):
+            values = {pin: (row >> index) & 1 for index, pin in enumerate(arguments)}
+            if entry[1](values) & 1:
+                lines.append("".join(str(values[pin]) for pin in arguments) + " 1")
+
+    # Base cones, with rewired inputs on test_mode
+    def define_base(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = ("base", current.getName())
+            if key in defined:
+                stack.pop()
+                continue
+            iterm = base.driver.get(current.getName())
+            entry = None if iterm is None else library.function(iterm.getInst().getMaster().getName(),
+                                                                iterm.getMTerm().getName())
+            if entry is None:
+                inputs.append(signal(key))
+                defined.add(key)
+                stack.pop()
+                continue
+            inst = iterm.getInst()
+            sources = [test_root if (inst.getName(), pin) in rewired_pins else inst.findITerm(pin).getNet()
+                       for pin in entry[0]]
+            missing = [n for n in sources if ("base", n.getName()) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            table(entry, signal(key), [signal(("base", n.getName())) for n in sources])
+            defined.add(key)
+        return signal(("base", net.getName()))
+
+    # Patched cones, with leaves read from the base
+    # With test_bits given, the cones read test_mode at 0.
+    kind = "patched" if test_bits is None else "low"
+
+    def define_patched(bit):
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            key = (kind, current)
+            if key in defined:
+                stack.pop()
+                continue
+            if test_bits is not None and current in test_bits:
+                lines.append(f".names {signal(key)}")
+                defined.add(key)
+                stack.pop()
+                continue
+            if isinstance(current, str):
+                lines.append(f".names {signal(key)}" + ("\n1" if current == "1" else ""))
+                defined.add(key)
+                stack.pop()
+                continue
+            name, pin = patched.driver[current]
+            cell = patched.cells[name]
+            entry = library.function(cell["type"], pin)
+            if entry is None:
+                leaf = define_base(base.inst(name).findITerm(pin).getNet())
+                lines.append(f".names {leaf} {signal(key)}\n1 1")
+                defined.add(key)
+                stack.pop()
+                continue
+            sources = [cell["connections"][argument][0] for argument in entry[0]]
+            missing = [b for b in sources if (kind, b) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            table(entry, signal(key), [signal((kind, b)) for b in sources])
+            defined.add(key)
+        return signal((kind, bit))
+
+    outputs = []
+    for index, (bit, net, inverted) in enumerate(candidates):
+        left = define_patched(bit)
+        right = define_base(base.block.findNet(net))
+        outputs.append(f"m{index}")
+        lines.append(f".names {left} {right} m{index}")
+        lines.extend(["11 1", "00 1"] if inverted else ["10 1", "01 1"])
+    with open(stem + ".blif", "w") as handle:
+        handle.write(".model matches\n")
+        handle.write(".inputs " + " ".join(sorted(set(inputs))) + "\n")
+        handle.write(".outputs " + " ".join(outputs) + "\n")
+        handle.write("\n".join(lines) + "\n.end\n")
+
+    # One SAT call for each miter output
+    script = [f"read_blif {stem}.blif", "strash", f"write_aiger {stem}.aig"]
+    for index in range(len(candidates)):
+        script += [f"read_aiger {stem}.aig", f"cone -O {index}", "sat"]
+    result = subprocess.run(["yosys-abc", "-c", "; ".join(script)], capture_output=True, text=True)
+    with open(stem + ".log", "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    answers = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", result.stdout, re.M)
+    if result.returncode != 0 or len(answers) != len(candidates):
+        sys.exit(f"eco_plan: ABC gave {len(answers)} answers for {len(candidates)} matches (log {stem}.log)")
+    return [answer == "UNSATISFIABLE" for answer in answers]
+
+
 # Base database graph
 class Base:
     def __init__(self, path):
@@ -471,6 +588,38 @@ def main():
             patched_word[current] = entry[1]({pin: patched_word[b] for pin, b in inputs.items()}) & MASK
         return patched_word[bit]
 
+    # Find a base net of the same word for every bit of the changed cones
+    candidates = {}
+    seen = set()
+    queue = deque(bit for _, _, bit in endpoints)
+    while queue:
+        bit = queue.popleft()
+        if bit in seen or isinstance(bit, str) or bit in test_bits:
+            continue
+        seen.add(bit)
+        driver = patched.driver.get(bit)
+        if driver is None or not combinational(patched.cells[driver[0]]["type"]):
+            continue
+        word = patched_eval(bit)
+        if word in by_word:
+            candidates[bit] = (by_word[word], False)
+        elif (~word & MASK) in by_word:
+            candidates[bit] = (by_word[~word & MASK], True)
+        cell = patched.cells[driver[0]]
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "input":
+                queue.extend(bits)
+
+    # Prove every match before it is used
+    # Random vectors can miss a difference that needs a rare input, such as
+    # one address out of thousands, so each match is proved by SAT in ABC on
+    # a miter of the two cones, and a match that is not proved is dropped.
+    order = sorted(candidates)
+    answers = prove_matches([(bit, *candidates[bit]) for bit in order], patched, base, library, rewired_pins,
+                            test_root, os.path.splitext(args.edits)[0] + "_matches")
+    proved = {bit for bit, answer in zip(order, answers) if answer}
+    log(f"{len(candidates)} bits of the changed cones match a base net in simulation, {len(proved)} proved by SAT")
+
     # Map patched bits to base nets, copying the gates that have no match
     edits = []
     mapped = {}
@@ -524,20 +673,20 @@ def main():
             # A bit whose function a base net already has reads that net,
             # or its inverse through one new inverter; only the rest of the
             # cone is copied.
-            word = patched_eval(current)
-            if word in by_word:
-                mapped[current] = ("base", by_word[word])
+            match = candidates.get(current) if current in proved else None
+            if match is not None and not match[1]:
+                mapped[current] = ("base", match[0])
                 summary["reused"] += 1
                 stack.pop()
                 continue
-            if (~word & MASK) in by_word:
+            if match is not None:
                 name = f"eco_inv_{len(new_gates) + 1}"
                 edits.append(f"eco_cell {name} sg13g2_inv_1")
                 edits.append(f"eco_net {name}_net")
                 edits.append(f"eco_connect {name} Y {name}_net")
-                edits.append(f"eco_connect {name} A {by_word[~word & MASK]}")
+                edits.append(f"eco_connect {name} A {match[0]}")
                 new_gates.append(name)
-                summary["copied"].append({"cell": name, "type": "sg13g2_inv_1", "from": "inverse of " + by_word[~word & MASK]})
+                summary["copied"].append({"cell": name, "type": "sg13g2_inv_1", "from": "inverse of " + match[0]})
                 summary["inverted"] = summary.get("inverted", 0) + 1
                 mapped[current] = ("new", f"{name}_net")
                 stack.pop()
@@ -567,16 +716,12 @@ def main():
         return mapped[bit]
 
     # With test_mode low every changed register input keeps release 1.0's
-    # function (specification, Test protocol): its word with test_mode at 0
-    # must equal its present net's word.
-    low_words = {}
-    low = {b: 0 for b in test_bits}
-    changed_low = []
-    for name, pin, bit in endpoints:
-        current = base.inst(name).findITerm(pin).getNet()
-        base_eval(current)
-        if patched_eval(bit, low_words, low) != base_word[current.getName()]:
-            changed_low.append(f"{name}/{pin}")
+    # function (specification, Test protocol), proved by SAT against its
+    # present net.
+    pairs = [(bit, base.inst(name).findITerm(pin).getNet().getName(), False) for name, pin, bit in endpoints]
+    answers = prove_matches(pairs, patched, base, library, rewired_pins, test_root,
+                            os.path.splitext(args.edits)[0] + "_low", test_bits)
+    changed_low = [f"{name}/{pin}" for (name, pin, _), answer in zip(endpoints, answers) if not answer]
     log(f"{len(endpoints) - len(changed_low)} of {len(endpoints)} register inputs keep their function with test_mode low")
     if changed_low:
         sys.exit("eco_plan: the patch changes these register inputs with test_mode low: " + " ".join(changed_low))

@@ -112,8 +112,11 @@ eco-checks:
 	exit $$status
 
 # The plan must refuse a patched netlist that changes a register input
-# with test_mode low, and the bench's test-mode run must fail on release
-# 1.0's synthesized netlist, where a capture edge still writes the memories.
+# with test_mode low, and the patched bench's test-mode run must fail on
+# release 1.0's synthesized netlist and on its RTL, where a capture edge
+# still writes the memories. The RTL run is the sign-off command's bench
+# on a design file that names release 1.0's RTL beside the patched bench.
+ECO_RTL_1_0_DIR := build/checks/eco/bad/rtl_1_0
 eco-checks-bad: eco-sources
 	@status=0; \
 	mkdir -p build/checks/eco/bad; \
@@ -128,6 +131,15 @@ eco-checks-bad: eco-sources
 	$(MAKE) --no-print-directory test-mode-inhibit-bad LAYOUT_DATABASE=$(ECO_LAYOUT) CHECK_DIR=build/checks/eco || status=1; \
 	$(EXPECT_FAILURE) eco-bench-release-1-0 build/checks/eco/bad/bench_release_1_0.log "gate-bench: run test=shift FAIL" \
 	  $(PYTHON) tests/gate_bench/run_gate_bench.py $(OUT_DIR)/1_synth.v +test=shift --work build/gate_bench/release_1_0 \
+	  || status=1; \
+	mkdir -p $(ECO_RTL_1_0_DIR); \
+	$(PYTHON) -c "import json; d = json.load(open('eco/design.json')); \
+	  d['files'] = [f.replace('$(ECO_SRC_DIR)/rtl/', 'rtl/') for f in d['files']]; \
+	  json.dump(d, open('$(ECO_RTL_1_0_DIR)/design.json', 'w'), indent=2)" || status=1; \
+	sed 's|^design = .*|design = "$(ECO_RTL_1_0_DIR)/design.json"|' signoff/$(DESIGN)_eco.toml \
+	  >$(ECO_RTL_1_0_DIR)/release_1_0_rtl.toml || status=1; \
+	$(EXPECT_FAILURE) eco-bench-rtl-1-0 build/checks/eco/bad/bench_rtl_1_0.log "FAIL  bench" \
+	  signoff run $(ECO_RTL_1_0_DIR)/release_1_0_rtl.toml --only bench --out build/signoff/eco_rtl_1_0 \
 	  || status=1; \
 	exit $$status
 

@@ -297,7 +297,7 @@ and feeds each rail at its five pads, as the sign-off IR check does. It
 writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
 ``IR_PICTURE_DIR=doc`` it renews the two maps below.
 
-.. list-table:: Core power and static drop, typical corner, run r24 (release 1.1)
+.. list-table:: Core power and static drop, typical corner, run r25 (release 1.1)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -308,34 +308,34 @@ writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
      - sustained stream of the workload run (37,564 to 77,594 ns)
      - every scan flop toggling each 20 ns cycle
    * - Clock (mW)
-     - 13.33
-     - 14.06
+     - 13.30
+     - 14.04
    * - Sequential (mW)
-     - 14.32
-     - 44.33
+     - 14.31
+     - 44.14
    * - Combinational (mW)
-     - 3.12
-     - 18.72
+     - 3.10
+     - 18.28
    * - SRAM macros (mW)
      - 32.91 (estimate)
      - 0.00
    * - Core total (mW)
-     - 63.68 (estimate)
-     - 77.11
+     - 63.62 (estimate)
+     - 76.47
    * - VDD drop at 1x
-     - 6.29 mV, 0.52% (estimate)
-     - 8.34 mV, 0.70%
+     - 6.27 mV, 0.52% (estimate)
+     - 8.24 mV, 0.69%
    * - VSS drop at 1x
-     - 5.60 mV, 0.47% (estimate)
-     - 7.58 mV, 0.63%
+     - 5.52 mV, 0.46% (estimate)
+     - 7.42 mV, 0.62%
    * - VDD drop at 1.25x
-     - 7.86 mV, 0.66% (estimate)
-     - 10.43 mV, 0.87%
+     - 7.84 mV, 0.65% (estimate)
+     - 10.30 mV, 0.86%
    * - VSS drop at 1.25x
-     - 7.00 mV, 0.58% (estimate)
-     - 9.48 mV, 0.79%
+     - 6.90 mV, 0.58% (estimate)
+     - 9.27 mV, 0.77%
    * - Worst place
-     - VDD at (1,329.9, 1,478.3) um, VSS at (1,335.1, 1,512.0) um
+     - VDD at (1,325.3, 1,478.0) um, VSS at (1,335.1, 1,512.0) um
      - VDD at (1,324.3, 1,160.5) um, VSS at (1,326.0, 1,315.4) um
 
 The shift workload is the heavier one and stays within the limit with a
@@ -346,14 +346,14 @@ The SRAM power of the functional workload is an estimate from the typical
 corner alone: each rising edge of a macro's gated clock is taken as one
 access at the read or write energy of the kit's typical SRAM Liberty. The
 timer's own figure for the same activity is 25.1 mW, and the sign-off power
-run, which uses it, gives 56.3 mW for the chip (release 1.1). In shift the SRAM clocks are
+run, which uses it, gives 56.2 mW for the chip (release 1.1, r25). In shift the SRAM clocks are
 held, so the SRAMs draw leakage alone. The drop is solved with the kit's
 sheet and via resistances.
 
 .. figure:: ir_vdd.png
    :alt: VDD drop map of the shift workload
 
-   VDD drop of the shift workload at 1.25 times its power (run r24, release
+   VDD drop of the shift workload at 1.25 times its power (run r25, release
    1.1). The
    outlined boxes are the SRAMs and the five VDD pads. White areas of the
    core hold no cell.
@@ -361,7 +361,7 @@ sheet and via resistances.
 .. figure:: ir_vss.png
    :alt: VSS drop map of the shift workload
 
-   VSS drop of the shift workload at 1.25 times its power (run r24, release
+   VSS drop of the shift workload at 1.25 times its power (run r25, release
    1.1), with the
    five VSS pads outlined.
 

@@ -221,13 +221,24 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 84c6f9e, then 7c0d35f
      - sign-off of release 1.0 (SIGNOFF OPEN) and of release 1.1
        (SIGNOFF FAIL: the nets_rerouted goal; top_layer tool row open),
-       hand-off, release bars; run of record
+       hand-off, release bars
      - +0.367
      - 0.000
      - +0.016 (fast)
      - 0
      - 0 router; deck: 0
      - 613,966
+   * - r25 release 1.1 with the proved cone matches and the held-wire route
+     - 75ddbe5, then 005c158
+     - sign-off of release 1.0 (SIGNOFF OPEN) and of release 1.1
+       (SIGNOFF OPEN: nets_rerouted goal and top_layer tool row),
+       hand-off, release bars; run of record
+     - +0.387
+     - 0.000
+     - +0.044 (fast)
+     - 0
+     - 0 router; deck: 0
+     - 613,469
 
 r02 and r03 ran scripts that were changed before their first commit, so
 their commit is the one that first holds the fixed scripts. The clock tree
@@ -236,3 +247,7 @@ command's, on extracted parasitics at every corner, and the hold figure is
 the worst over modes and corners.
 r22 was a clean run of 363761e, stopped in its flow when the ECO's route
 sessions changed; it decided nothing.
+Development builds between r24 and r25 ran the ECO steps alone on r24's
+release 1.0 databases; they are not numbered. One of them, with matches
+taken from simulation alone, failed the sign-off equiv check on 11 host
+registers (see the r25 record).

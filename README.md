@@ -11,7 +11,7 @@ eight SRAM macros and four staggered scan shift groups.
 
 ![routed chip of release 1.1](runs/routed.png)
 
-The picture shows the routed chip of release 1.1 (run r24; routing layers
+The picture shows the routed chip of release 1.1 (run r25; routing layers
 over the cell outlines, before fill): the two signature banks along the
 north edge with their pins facing south, the four mask banks in the
 centre-west with their pins facing one channel, the receive logic in the
@@ -22,7 +22,7 @@ them.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
-| 1.1 | 7c0d35f | r24 | ECO on release 1.0's final database: every memory keeps its contents through test mode |
+| 1.1 | 005c158 | r25 | ECO on release 1.0's final database: every memory keeps its contents through test mode |
 | 1.0 | e6982a3 | r19 | the first full chip |
 
 Release 1.1 keeps every SRAM idle while `test_mode` is high, in shift and
@@ -36,76 +36,90 @@ constraints.
 
 The change is an ECO on release 1.0's final database, made by `make
 eco-flow`. The plan (`flow/lib/release_eco_plan.py`) reads that database and
-the synthesized netlist of the patched RTL. It moves the 20 inputs
-of the macro enable logic that read the `scan_en` tree to a `test_mode`
-tree of its own, found by function: every input of the combinational cones
-of each macro's `A_MEN`, `A_WEN` and `A_REN` and of each SRAM clock gate's
-`GATE` that reads `scan_en`. It copies the cones of the 47 host
-register inputs that read `test_mode` in the patched netlist, matching
-registers by name, and removes the gates left without loads. Every cell of
-release 1.0 keeps its place and size; only the changed nets are repaired
-and routed again.
+the synthesized netlist of the patched RTL. It moves the 20 inputs of the
+macro enable logic that read the `scan_en` tree to a `test_mode` tree of
+its own, found by function: every input of the combinational cones of each
+macro's `A_MEN`, `A_WEN` and `A_REN` and of each SRAM clock gate's `GATE`
+that reads `scan_en`. The 47 host register inputs that read `test_mode` in
+the patched netlist take the patched cones, matched to their registers by
+name. A bit of such a cone that a net of release 1.0 already carries reads
+that net: candidates are found by simulating both netlists on 16,384
+vectors, and each is proved by SAT in ABC before it is used. Only the rest
+of the cone is copied, and the gates left without loads are removed. The
+plan also proves by SAT that each changed register input keeps release
+1.0's function with `test_mode` low.
 
-Release 1.1 is built and judged by run r24: `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of 84c6f9e with an empty build
-folder (fast-forwarded to 7c0d35f before its ECO steps; the two differ
-only in `signoff/pending` and the checksum listing) rebuilds release 1.0, runs its sign-off and own checks, then builds
-the ECO and runs its sign-off (`signoff/zapala_srp_eco.toml`) and own
-checks; `make handoff-eco` and `make release-eco` followed on the same
-build. The record is `runs/r24_release_1_1.rst`.
+Every cell of release 1.0 keeps its place and size. The new cells are
+legalized with the free sites under unchanged Metal1 and Metal2 wiring
+blocked, only the changed nets are repaired, and the detailed route
+(`flow/lib/release_eco_route.py`) routes the changed nets with every other
+wire held as fixed special wiring. Where a violation remains, the route
+frees the held nets that it names and routes again, round by round.
+
+Release 1.1 is built and judged by run r25: `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of 75ddbe5 with an empty build
+folder (fast-forwarded to 005c158 before its ECO steps; the commits between
+change only the ECO scripts and bad inputs, the formal proofs and
+`signoff/pending`)
+rebuilds release 1.0, runs its sign-off and own checks, then builds the
+ECO and runs its sign-off (`signoff/zapala_srp_eco.toml`) and own checks;
+`make handoff-eco` and `make release-eco` followed on the same build. The
+record is `runs/r25_release_1_1.rst`.
 
 Neither release is signed off. `signoff`, the machine's sign-off command, is
 the project's sign-off, and only SIGNOFF PASS is signed off.
 
-Release 1.1's sign-off run in r24 ended SIGNOFF FAIL: 28 checks passed
-(among them frozen, equiv, rtl, gatesim, bench, slack, drc and lvs), the
-routing check's `top_layer` item is open (the same `tool:` row as release
-1.0's, listed for both configurations in `signoff/pending`; `make
-signal-layers` stands in and passes), and the goals check failed on one
-goal of the ECO's own: the router rerouted 2,500 nets, where the goal
-allows the 2,122 that the ECO changed or deleted. Release 1.0, rebuilt in
-the same run, ended SIGNOFF OPEN with only the `top_layer` row open, as
-in r19. `make release-eco` (the release bars on release 1.1) ended SIGNOFF FAIL
-with 29 passed (the record check 21 of 21) and failed: routing (the
-`top_layer` row, which the bars do not allow open) and goals.
+Release 1.1's sign-off run in r25 ended SIGNOFF OPEN: 28 checks passed
+(among them frozen, equiv, rtl, gatesim, bench, slack, drc and lvs), and
+two items are open, both listed in `signoff/pending`. The routing check's
+`top_layer` item is the same `tool:` row as release 1.0's (`make
+signal-layers` stands in and passes). The goals check's `nets_rerouted`
+is a goal of the ECO's own and is missed: 531 nets were rerouted, where
+the goal allows the 488 that the ECO changed or deleted, because 43 held
+nets beside changed pins had to be routed again. Every other goal of the ECO
+is met. Release 1.0, rebuilt in the same run, ended SIGNOFF OPEN with only
+the `top_layer` row open, as in r19 and r24. `make release-eco` (the
+release bars on release 1.1) ended SIGNOFF FAIL with 29 passed (the
+record check 21 of 21) and failed: routing (the `top_layer` row, which
+the bars do not allow open) and goals (`nets_rerouted`).
 
 ## Targets and results
 
-Figures of release 1.1 come from run r24 (commit 7c0d35f; sign-off run of
+Figures of release 1.1 come from run r25 (commit 005c158; sign-off run of
 `signoff/zapala_srp_eco.toml` and the own checks on the ECO database)
 unless a row names another run. Release 1.0, rebuilt in the same run,
 gave worst setup +0.362 ns and hold +0.044 ns, core skew 0.615 and 0.438
-ns, 26,244 placed cells and 2.43 m of wire.
+ns, 26,244 placed cells and 2.43 m of wire, as in r24.
 
 | Target | Specification | Measured (release 1.1) | Run |
 |---|---|---|---|
-| Core clock | 100 MHz, setup met at every corner | worst setup +0.367 ns (func, slow); 44,273 timed endpoints | r24 |
-| Hold | met at every corner in every mode | worst hold +0.016 ns (fast) | r24 |
-| Slew, capacitance, antennas | the kit's limits | 0 pins over, 0 antenna nets | r24 |
-| Memories in test mode | every macro idle while `test_mode` is high | `A_MEN`, `A_WEN`, `A_REN` and SRAM clock gate `GATE` held at 0 on all 8 macros (own check); 0 enable changes and 0 macro clocks over 17,504 checks in the scan shift simulation; bench test-mode run passes on the RTL and both netlists | r24 |
-| Shift rate | one word per core cycle | 100% (`bench_shift_rate_pct`) | r24 bench |
-| Record rate | one record per cycle with work | 100% (`bench_record_rate_pct`) | r24 bench |
-| Fail-stop latency | at most 12 core cycles | 11.05 cycles (`bench_fail_stop_cycles`) | r24 bench |
-| Instances | 16,156 planned (first synthesis at depth 30), at most 32,400 | 16,159 at synthesis of the patched RTL, 26,383 placed | r24 |
+| Core clock | 100 MHz, setup met at every corner | worst setup +0.387 ns (func, slow); 44,273 timed endpoints | r25 |
+| Hold | met at every corner in every mode | worst hold +0.044 ns (fast) | r25 |
+| Slew, capacitance, antennas | the kit's limits | 0 pins over, 0 antenna nets | r25 |
+| Memories in test mode | every macro idle while `test_mode` is high | `A_MEN`, `A_WEN`, `A_REN` and SRAM clock gate `GATE` held at 0 on all 8 macros (own check); 0 enable changes and 0 macro clocks over 17,504 checks in the scan shift simulation; bench test-mode run passes on the RTL and both netlists, fails on release 1.0's RTL and netlist | r25 |
+| Shift rate | one word per core cycle | 100% (`bench_shift_rate_pct`) | r25 bench |
+| Record rate | one record per cycle with work | 100% (`bench_record_rate_pct`) | r25 bench |
+| Fail-stop latency | at most 12 core cycles | 11.05 cycles (`bench_fail_stop_cycles`) | r25 bench |
+| Instances | 16,156 planned (first synthesis at depth 30), at most 32,400 | 16,159 at synthesis of the patched RTL, 26,295 placed | r25 |
 | `FAIL_BUFFER_DEPTH` | 12 to 30, the top of the range | 30 | r01 |
-| Core and die | 52% at the floorplan, square core, die at most 6,607,000 um2 | core 1844.64 um square, die 2570.40 um square (6,606,956 um2), cell area 613,966 um2 | r24 |
-| ECO | release 1.0's cells kept in place and size; cells added and removed within the ECO log; nets rerouted only where the ECO changed them | 0 moved, 0 resized, 745 added (774 with antenna diodes, within the log's 774), 635 removed (the plan's dead gates); 2,500 nets rerouted against the 2,122 changed or deleted: missed, see below | r24 |
-| Scan chains | four, within 2% | 1371 to 1374 flops, 0.22% apart | r24 |
-| Detailed route and ECO | clean | 0 router violations | r24 |
-| Insertion delay, skew | 3.5 ns from the pad, 0.7 ns | core skew 0.618 ns at slow and 0.431 ns at fast over 4,852 core flops, latest flop 2.801 ns in func and 3.317 ns in shift (group 3) from the clock pad's core-side pin; the pad cell adds 0.383 ns on a rising and 0.977 ns on a falling edge at slow (own clock report, extracted) | r24 |
-| Port registers, clock slew | sign-off clocks check | met; worst clock slew 79.1 ps (limit 150 ps), port skew 0.505 ns | r24 |
-| Power, IR drop | 1.6% at the simulated power | 56.3 mW over the sustained window of the workload run; static drop 0.487% | r24 |
-| Workload IR | 2% at 1.25 times the heavier workload | shift 77.1 mW (heavier), VDD 0.869% and VSS 0.790% at 1.25 times; func 63.7 mW, VDD 0.655% at 1.25 times (estimate: SRAM power by access) | r24 |
-| DRC, LVS | clean | 0 markers; LVS 24 of 24 | r24 |
-| Equivalence | ECO layout equal to the patched RTL's netlist | proved, every item of the sign-off `equiv` check, with `scan_en` and `test_mode` at 0; the ECO layout also matches the patched RTL (`rtl`) | r24 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | r24 |
-| Mutants | caught | 27 of 30 in the general draw, 17 of 20 in control logic; release 1.0's three control survivors proved equivalent (`make mutant-proofs`) | r24 |
+| Core and die | 52% at the floorplan, square core, die at most 6,607,000 um2 | core 1844.64 um square, die 2570.40 um square (6,606,956 um2), cell area 613,469 um2 | r25 |
+| ECO | release 1.0's cells kept in place and size; cells added and removed within the ECO log; nets rerouted only where the ECO changed them | 0 moved, 0 resized, 166 added (169 with antenna diodes, within the log's 169), 118 removed (the plan's dead gates); 531 nets rerouted against the 488 changed or deleted: missed by 43 | r25 |
+| Scan chains | four, within 2% | 1370 to 1374 flops, 0.22% apart | r25 |
+| Detailed route and ECO | clean | 0 router violations | r25 |
+| Insertion delay, skew | 3.5 ns from the pad, 0.7 ns | core skew 0.611 ns at slow and 0.436 ns at fast over 4,852 core flops, latest flop 2.797 ns in func and 3.307 ns in shift (group 3) from the clock pad's core-side pin (own clock report, extracted) | r25 |
+| Port registers, clock slew | sign-off clocks check | met; worst clock slew 79.1 ps (limit 150 ps), port skew 0.487 ns | r25 |
+| Power, IR drop | 1.6% at the simulated power | 56.2 mW over the sustained window of the workload run; static drop 0.485% | r25 |
+| Workload IR | 2% at 1.25 times the heavier workload | shift 76.5 mW (heavier), VDD 0.858% and VSS 0.773% at 1.25 times; func 63.6 mW, VDD 0.653% at 1.25 times (estimate: SRAM power by access) | r25 |
+| DRC, LVS | clean | 0 markers; LVS 24 of 24 | r25 |
+| Equivalence | ECO layout equal to the patched RTL's netlist | proved, every item of the sign-off `equiv` check, with `scan_en` and `test_mode` at 0; the ECO layout also matches the patched RTL (`rtl`) | r25 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | r25 |
+| Mutants | caught | 29 of 30 in the general draw, 17 of 20 in control logic; the four survivors proved equivalent at their module's pins (`make mutant-proofs`) | r25 |
 | Estimates against extraction | closure aim: global route within 0.05 ns of extraction | median endpoint within 0.005 ns; worst setup 0.306 ns, worst hold 0.154 ns (slow) and 0.033 ns (fast) apart (`make estimate-compare`, missed) | r18 |
 
 ### Power and IR drop by workload
 
 Static drop on the kit's resistances at the typical corner, from `make
-handoff-eco` of r24 (`build/handoff_eco/ir/`), on release 1.1's database.
+handoff-eco` of r25 (`build/handoff_eco/ir/`), on release 1.1's database.
 The func workload is the bench's sustained stream (every channel failing,
 log, mask and signature banks busy every cycle); the shift workload has
 every scan flop toggling each shift cycle at 50 MHz. Functional SRAM power
@@ -114,10 +128,10 @@ is an estimate.
 
 | Figure | func | shift |
 |---|---|---|
-| Clock / sequential / combinational / macro (mW) | 13.3 / 14.3 / 3.1 / 32.9 | 14.1 / 44.3 / 18.7 / 0.0 |
-| Core power (mW) | 63.7 (estimate) | 77.1 |
-| VDD drop at 1x, 1.25x | 0.524%, 0.655% | 0.695%, 0.869% |
-| VSS drop at 1x, 1.25x | 0.467%, 0.584% | 0.632%, 0.790% |
+| Clock / sequential / combinational / macro (mW) | 13.3 / 14.3 / 3.1 / 32.9 | 14.0 / 44.1 / 18.3 / 0.0 |
+| Core power (mW) | 63.6 (estimate) | 76.5 |
+| VDD drop at 1x, 1.25x | 0.523%, 0.653% | 0.687%, 0.858% |
+| VSS drop at 1x, 1.25x | 0.460%, 0.575% | 0.618%, 0.773% |
 
 The shift workload is the heavier. Its drop maps at 1.25 times are
 `doc/ir_vdd.png` and `doc/ir_vss.png`; the worst pins lie near the centre of
@@ -152,7 +166,7 @@ one at a time:
 | `make eco-flow` | release 1.1's ECO on release 1.0's final database: plan, edit, repair, route, finish and the ECO log with its frozen settings (`build/zapala_srp_eco/`) |
 | `make eco-signoff-run`, `make eco-checks`, `make eco-checks-bad` | the sign-off command on release 1.1, its own checks and their bad inputs |
 | `make handoff-eco`, `make release-eco` | release 1.1's hand-off folder (`build/handoff_eco`) and release bars |
-| `make mutant-proofs`, `make mutant-proofs-bad` | formal equivalence of release 1.0's three surviving control mutants, and the runs that must find a counterexample |
+| `make mutant-proofs`, `make mutant-proofs-bad` | formal equivalence of the four mutants that survive the bench (three in control logic, the S2 clock gate's inverted test pin), and the runs that must find a counterexample |
 | `make checksums` | the checksum of every stage's database, for comparing two builds |
 | `make ci` | the checks above |
 
@@ -180,8 +194,10 @@ the ECO database: the test-mode inhibit check (every macro's `A_MEN`,
 layers, clock detours, TopMetal2 spacing and the scan shift simulation
 watching the macros whenever `test_mode` is high. Their bad inputs (`make
 eco-checks-bad`) are release 1.0's database and a copy with one enable put
-back on `scan_en` for the inhibit check, and release 1.0's synthesized
-netlist for the bench's test-mode run. Last, `make checksums` lists every
+back on `scan_en` for the inhibit check, release 1.0's synthesized
+netlist for the bench's test-mode run, and a patched netlist with one
+register input swapped for its neighbour's, which the plan must refuse
+because that input no longer keeps its function with `test_mode` low. Last, `make checksums` lists every
 stage's database.
 
 The chip is one flat level with no hardened partitions, so flat timing
@@ -198,7 +214,7 @@ in `signoff/pending`.
 A rebuild from the same commit repeats release 1.0's run exactly, to the
 final GDS. Each stage's database checksum is in
 `build/checks/checksums.txt` (`make checksums`, part of `make signoff`),
-and `runs/r24_release_1_1.rst` gives them for r24.
+and `runs/r25_release_1_1.rst` gives them for r25.
 
 - Every database of release 1.0 from synthesis to the final GDS was the
   same byte for byte in r21, r23 and r24, at eight threads, with r23 run
@@ -218,8 +234,10 @@ and `runs/r24_release_1_1.rst` gives them for r24.
   orientation (N against FN; r18 against r19, r20 against r21), which the
   clock tree stage's legalization removes. Its cause is inside the placer,
   not in the flow's scripts.
-- Release 1.1's ECO was built once (r24), so its repeatability is not
-  shown. Its router runs at the same thread count as the route stage.
+- Release 1.0's databases in r25 equal r24's from the clock tree on, and
+  release 1.1's ECO, run a second time at eight threads on r24's release
+  1.0 databases, gave r25's edit script, databases and GDS byte for byte.
+  The ECO was not run under another heap layout.
 
 A run on another machine of the same kind was not tried after the change.
 The record check's bars (2%) hold such a run to the run of record.
@@ -246,15 +264,18 @@ applied to a copy; the RTL in `rtl/` is release 1.0's.
 
 ## Closed and open
 
-Closed on this commit (release 1.1, run r24):
+Closed on this commit (release 1.1, run r25):
 
 - Every memory keeps its contents through test mode. One `make signoff`
   from an empty build folder rebuilds release 1.0, runs its sign-off and
   own checks, builds the ECO on release 1.0's final database and runs its
   sign-off and own checks. The ECO's frozen check (ports, pins, pin order,
-  outline, clock tree, placement) passed, with only the 635 dead gates
+  outline, clock tree, placement) passed, with only the 118 dead gates
   excepted; no cell of release 1.0 moved or changed size.
-- The ECO netlist is proved equal to the synthesized netlist of the
+- The ECO copies 147 gates where r24 copied 683. Each reused net is proved
+  by SAT to carry the patched bit's function, and the plan proves that
+  every changed register input keeps its function with `test_mode` low.
+  The ECO netlist is proved equal to the synthesized netlist of the
   patched RTL and matches the patched RTL (func), and the bench passes on
   both netlists from four starts each (`gatesim`, 18 of 18).
 - The test-mode inhibit check passes on release 1.1's database and fails
@@ -262,51 +283,44 @@ Closed on this commit (release 1.1, run r24):
   enable gate moved back to `scan_en` (4 pins). The scan shift simulation
   watched the macros whenever `test_mode` was high and saw no enable
   change and no macro clock. The bench's test-mode run fails on release
-  1.0's RTL (41 mismatches, scratch run in this session, see the record)
-  and on its synthesized netlist (`make eco-checks-bad`), and passes on
-  release 1.1.
+  1.0's RTL (41 mismatches) and on its synthesized netlist, both in `make
+  eco-checks-bad`, and passes on release 1.1.
 - Review rows E1 to E4 (`doc/design_review.rst`).
-- Release 1.0's three surviving control mutants are proved equivalent at
-  their module's pins under stated conditions (`make mutant-proofs`, SBY
-  with `abc pdr`), and the same setup finds counterexamples on seven runs
-  that must fail (`make mutant-proofs-bad`).
-- The clock tree stage no longer follows the machine's memory addresses;
-  release 1.0 repeats byte for byte to its GDS across heap layouts
-  (Repeatability, above).
+- Mutants: the bench now kills the stuck stagger delay input (both
+  releases) and the stagger inverter taken out of group 2's clock (release
+  1.1). The four survivors (three in control logic, the S2 clock gate's
+  inverted test pin) are proved equivalent at their module's pins under
+  stated conditions (`make mutant-proofs`, SBY with `abc pdr`), and the
+  same setup finds counterexamples on nine runs that must fail (`make
+  mutant-proofs-bad`).
+- Hold at the fast corner of release 1.1 is +0.044 ns, as in release 1.0.
+- Release 1.0 repeats byte for byte from the clock tree to its GDS, and
+  the ECO repeats byte for byte (Repeatability, above).
 - `make ci` passes in a clean clone with an empty HOME, with the function
-  checks of release 1.1's patched sources and the mutant proofs added.
+  checks of release 1.1's patched sources and the mutant proofs.
 
 Open:
 
-- The ECO's goal on rerouted nets is missed: 2,500 against 2,122. The
-  router moved 378 nets near the 688 copied host cells to connect them.
-  Holding every other wire (as obstructions, or as fixed special wires
-  read from DEF) left the router with about 1,200 to 1,350 violations that
-  it could not clear, on a trial on r19's database. Synthesis restructured
-  the host unit around the new refusal term, so the plan matched only 6 of
-  689 cone gates to release 1.0's; a cone copy cut at matching internal
-  nets would change far fewer cells and nets. Because of this goal the
-  ECO's sign-off and release bars fail.
+- The ECO's goal on rerouted nets is missed: 531 against 488 (project row
+  in `signoff/pending`). The route holds every unchanged wire, but 43 held
+  nets had to be freed and routed again. The violations that called for
+  them lay at cells of release 1.0, between the access of a changed net's
+  pin and a held net's via at the next pin of the same cell. Keeping the
+  wires of nets that only lost pins of dead gates broke the Metal1 minimum
+  area rule at the stubs (106 markers on a development build), so every
+  changed net is routed again. Because of this goal the ECO's sign-off is
+  OPEN on two rows, and its release bars fail.
 - The routing check's `top_layer` item (`tool:` rows for both
-  configurations in `signoff/pending`, signoff 1.6d, tried again on r24):
+  configurations in `signoff/pending`, signoff 1.6d, tried again on r25):
   the command counts the 64 port pins on the bond pads' TopMetal2 as
   signal nets above Metal5. `make signal-layers` stands in and passes on
   both databases. Because of this row neither release is signed off.
 - Estimates against extraction (project row `estimate_compare` in
   `signoff/pending`): the closure aim of 0.05 ns is missed (r18 figures;
-  not measured again on r24).
-- Mutants in the draw of release 1.1's sources: 27 of 30 and 17 of 20
-  caught. The three control survivors are those proved equivalent above.
-  Of the general survivors, the mask S2 clock gate's inverted test pin and
-  the stagger delay input held low act only in test mode at the netlist
-  (scan shift simulation cases `s2_gate_test_pin_inverted` and
-  `step_stuck_low`); the stagger inverter's input inverted (survivor 19,
-  new in this draw) is not caught by any bench run and has no test yet.
-- Hold at the fast corner is +0.016 ns on release 1.1 (+0.044 ns on
-  release 1.0), on a scan path of the mask unit that the ECO did not edit
-  but whose wires or neighbours it rerouted; the cause was not traced.
-- Release 1.1's ECO has one build (r24); its repeatability is not shown.
+  not measured again on r25).
+- The conditions of the mutant proofs are read from the RTL of the
+  driving units and are not proved on them.
 - Global routing can send a clock net round a macro; `make clock-detours`
-  finds such nets and passed on both databases of r24.
+  finds such nets and passed on both databases of r25.
 - Some figures in `doc/integration.rst` (board edges, output timing) still
   name r13.

@@ -29,7 +29,7 @@ eco-synth: eco-sources
 .PHONY: eco-plan eco-layout eco-finish eco-flow
 
 ECO_BASE := $(OUT_DIR)/6_final.odb
-ECO_SCRIPTS := flow/lib/release_eco_run.tcl flow/lib/release_eco.tcl flow/lib/release_eco_route.py flow/lib/eco_wires.py \
+ECO_SCRIPTS := flow/lib/release_eco_run.tcl flow/lib/release_eco.tcl flow/lib/release_eco_route.py flow/lib/eco_maze.py flow/lib/eco_wires.py \
   flow/lib/release_eco_antenna.tcl flow/lib/release_eco_limits.tcl flow/lib/eco_common.tcl \
   flow/lib/eco_extract.tcl flow/lib/eco_report.tcl
 

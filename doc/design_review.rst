@@ -241,7 +241,7 @@ ECO was built.
      - Bench shift: a host write to each mask bank and a signature and a
        log read in capture are refused and flagged, and every word is
        unchanged in func afterwards.
-     - Closed. Bench shift passes on the patched RTL and, through gatesim, on both netlists; it fails on release 1.0's RTL (r24, r25, r26).
+     - Closed. Bench shift passes on the patched RTL and, through gatesim, on both netlists; it fails on release 1.0's RTL (r24 to r27).
    * - E2
      - The gate-level runs read the configuration's synthesized netlist,
        which would still be release 1.0's, so the new test-mode run fails
@@ -250,7 +250,7 @@ ECO was built.
      - The ECO configuration names the synthesized netlist of the patched
        RTL. The equivalence check compares the ECO layout with it.
      - Sign-off ``gatesim`` and ``equiv`` of the ECO configuration.
-     - Closed. gatesim (18 of 18) and equiv pass on the ECO configuration (r24, r25, r26).
+     - Closed. gatesim (18 of 18) and equiv pass on the ECO configuration (r24 to r27).
    * - E3
      - Rewiring the eight enable gates can miss a write enable that
        synthesis built from a shared gate outside them (both signature
@@ -264,7 +264,7 @@ ECO was built.
        inputs (release 1.0's database, one enable moved back to
        ``scan_en``). Scan shift simulation watching the macros whenever
        ``test_mode`` is high.
-     - Closed. The check passes on the ECO database and fails on both bad inputs; the scan shift simulation saw no macro enable or clock in test mode (r24, r25, r26).
+     - Closed. The check passes on the ECO database and fails on both bad inputs; the scan shift simulation saw no macro enable or clock in test mode (r24 to r27).
    * - E4
      - An RTL capture burst from the reset state writes nothing in release
        1.0 either (no chains in RTL, every requester idle), so a check that
@@ -276,4 +276,4 @@ ECO was built.
        host, followed by records in the other bank.
      - Bench shift fails on release 1.0's RTL and passes on the patched
        RTL, its netlist and the ECO netlist.
-     - Closed. Fails on release 1.0's RTL (41 mismatches) and its netlist, passes on release 1.1 (r24, r25, r26).
+     - Closed. Fails on release 1.0's RTL (41 mismatches) and its netlist, passes on release 1.1 (r24 to r27).

@@ -183,8 +183,9 @@ load. The pad's Liberty limit is 2.1 pF, but its delay tables reach 15 pF, so
 the timing at 10 pF is read from the tables. The table gives the delay from
 the clock edge at its pin to the output pin at 10 pF, from the Liberty models
 without the board driver and without derates (``make io-timing``, run r26,
-release 1.0; the typical column is the latest edge). Release 1.1 is within
-0.04 ns of these figures.
+release 1.0, whose databases are the same in r27; the typical column is
+the latest edge). Release 1.1 (run r27) is within 0.035 ns of these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +302,7 @@ and feeds each rail at its five pads, as the sign-off IR check does. It
 writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
 ``IR_PICTURE_DIR=doc`` it renews the two maps below.
 
-.. list-table:: Core power and static drop, typical corner, run r26 (release 1.1)
+.. list-table:: Core power and static drop, typical corner, run r27 (release 1.1)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -316,7 +317,7 @@ writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
      - 14.04
    * - Sequential (mW)
      - 14.31
-     - 44.14
+     - 44.15
    * - Combinational (mW)
      - 3.10
      - 18.28
@@ -325,19 +326,19 @@ writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
      - 0.00
    * - Core total (mW)
      - 63.62 (estimate)
-     - 76.47
+     - 76.48
    * - VDD drop at 1x
      - 6.27 mV, 0.52% (estimate)
      - 8.24 mV, 0.69%
    * - VSS drop at 1x
      - 5.52 mV, 0.46% (estimate)
-     - 7.42 mV, 0.62%
+     - 7.43 mV, 0.62%
    * - VDD drop at 1.25x
      - 7.84 mV, 0.65% (estimate)
      - 10.30 mV, 0.86%
    * - VSS drop at 1.25x
      - 6.90 mV, 0.58% (estimate)
-     - 9.27 mV, 0.77%
+     - 9.29 mV, 0.77%
    * - Worst place
      - VDD at (1,325.3, 1,478.0) um, VSS at (1,335.1, 1,512.0) um
      - VDD at (1,324.3, 1,160.5) um, VSS at (1,326.0, 1,315.4) um
@@ -350,14 +351,14 @@ The SRAM power of the functional workload is an estimate from the typical
 corner alone: each rising edge of a macro's gated clock is taken as one
 access at the read or write energy of the kit's typical SRAM Liberty. The
 timer's own figure for the same activity is 25.1 mW, and the sign-off power
-run, which uses it, gives 56.2 mW for the chip (release 1.1, r26). In shift the SRAM clocks are
+run, which uses it, gives 56.2 mW for the chip (release 1.1, r27). In shift the SRAM clocks are
 held, so the SRAMs draw leakage alone. The drop is solved with the kit's
 sheet and via resistances.
 
 .. figure:: ir_vdd.png
    :alt: VDD drop map of the shift workload
 
-   VDD drop of the shift workload at 1.25 times its power (run r26, release
+   VDD drop of the shift workload at 1.25 times its power (run r27, release
    1.1). The
    outlined boxes are the SRAMs and the five VDD pads. White areas of the
    core hold no cell.
@@ -365,7 +366,7 @@ sheet and via resistances.
 .. figure:: ir_vss.png
    :alt: VSS drop map of the shift workload
 
-   VSS drop of the shift workload at 1.25 times its power (run r26, release
+   VSS drop of the shift workload at 1.25 times its power (run r27, release
    1.1), with the
    five VSS pads outlined.
 

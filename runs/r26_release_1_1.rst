@@ -100,6 +100,12 @@ to the held ``total_fails_a[25]``. The router's own check
 round that pin, with every net held or with none held, and finds both
 shorts in the same window of a trial's layout.
 
+Correction (r27): with every net held, the check reports nothing at all;
+it found no marker either on a layout that has a known short. Only the
+check with no net held is a check, and it stands. r27 found the cause of
+the violations: the router read every held wire as 0.1 um longer at each
+end (``runs/r27_release_1_1.rst``).
+
 Each of the following trials ran on r25's release 1.0 database, either
 on the whole first round or on that pin alone with its competing changed
 nets. All of them left the same violations or more:

@@ -243,13 +243,24 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 54e2334, then a9ecf6c and b9e1e3b
      - sign-off of release 1.0 (SIGNOFF OPEN) and of release 1.1
        (SIGNOFF OPEN: nets_rerouted goal and top_layer tool row),
-       hand-off, release bars; run of record
+       hand-off, release bars
      - +0.388
      - 0.000
      - +0.044 (fast)
      - 0
      - 0 router; deck: 0
      - 613,485
+   * - r27 release 1.1 with held wires at their true length
+     - ce8269d, then c7bd975
+     - one make signoff from an empty build: sign-off of release 1.0
+       (SIGNOFF OPEN) and of release 1.1 (SIGNOFF OPEN: top_layer tool
+       row only), hand-off, release bars; run of record
+     - +0.355
+     - 0.000
+     - +0.044 (fast)
+     - 0
+     - 0 router; deck: 0
+     - 613,501
 
 r02 and r03 ran scripts that were changed before their first commit, so
 their commit is the one that first holds the fixed scripts. The clock tree
@@ -265,3 +276,9 @@ registers (see the r25 record).
 Development builds between r25 and r26 tried changes to the ECO's route
 on r25's release 1.0 databases, one route session at a time; they are not
 numbered, and their results are listed in the r26 record.
+Development builds between r26 and r27 routed single nets of r26's
+release 1.0 again with every other wire held, and ran the ECO's route
+alone on the edit database of the r26 plan; they are not numbered, and
+their results are given in the r27 record. One more, at ce8269d, ran the
+ECO steps at six threads on copies of r26's release 1.0 databases before
+r27; its ECO and final databases equal r27's byte for byte.

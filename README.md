@@ -11,7 +11,7 @@ eight SRAM macros and four staggered scan shift groups.
 
 ![routed chip of release 1.1](runs/routed.png)
 
-The picture shows the routed chip of release 1.1 (run r26; routing layers
+The picture shows the routed chip of release 1.1 (run r27; routing layers
 over the cell outlines, before fill): the two signature banks along the
 north edge with their pins facing south, the four mask banks in the
 centre-west with their pins facing one channel, the receive logic in the
@@ -22,7 +22,7 @@ them.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
-| 1.1 | a9ecf6c | r26 | ECO on release 1.0's final database: every memory keeps its contents through test mode |
+| 1.1 | c7bd975 | r27 | ECO on release 1.0's final database: every memory keeps its contents through test mode |
 | 1.0 | e6982a3 | r19 | the first full chip |
 
 Release 1.1 keeps every SRAM idle while `test_mode` is high, in shift and
@@ -53,73 +53,80 @@ Every cell of release 1.0 keeps its place and size. The new cells are
 legalized with every free row site under unchanged Metal1 and Metal2
 wiring blocked, only the changed nets are repaired, and the detailed route
 (`flow/lib/release_eco_route.py`) routes the changed nets with every other
-wire held as fixed special wiring. Where a violation remains, the route
-frees the held nets that it names and routes again, round by round.
+wire held as fixed special wiring. Each held wire box is handed to the
+router shortened by half its width at both ends: handed over at full
+length, every held wire stood 0.1 um too long at each end in the
+router's view, and the router met violations there that its checker on
+the regular wires does not find (r27 record). A changed net
+that still ends in a violation is routed by a track-grid maze route
+(`flow/lib/eco_maze.py`) with every other shape fixed, and checked with
+the router's checker on the regular wires. Only where that fails would the
+route free the held nets in the violation and route again; in r27 no held
+net was freed.
 
-Release 1.1 is built and judged by run r26: `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of 54e2334 with an empty build
-folder rebuilt release 1.0 and ran its sign-off and own checks. The clone
-was then fast-forwarded to a9ecf6c, whose ECO plan differs, and the ECO
-steps of `make signoff` built the ECO and ran its sign-off
-(`signoff/zapala_srp_eco.toml`) and own checks on the same build; the
-commits between change no stage of release 1.0. `make handoff-eco` and
-`make release-eco` followed at b9e1e3b. The record is
-`runs/r26_release_1_1.rst`.
+Release 1.1 is built and judged by run r27: one `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of ce8269d with an empty build
+folder rebuilt release 1.0 and ran its sign-off and own checks, then built
+the ECO on that build's final database and ran its sign-off
+(`signoff/zapala_srp_eco.toml`) and own checks. While release 1.0's flow
+ran, the clone was fast-forwarded to c7bd975, which only removes the
+pending row of the goal that the ECO now meets; no stage reads that file.
+`make handoff-eco` and `make release-eco` followed on the same build. The
+record is `runs/r27_release_1_1.rst`.
 
 Neither release is signed off. `signoff`, the machine's sign-off command, is
 the project's sign-off, and only SIGNOFF PASS is signed off.
 
-Release 1.1's sign-off run in r26 ended SIGNOFF OPEN: 28 checks passed
-(among them frozen, equiv, rtl, gatesim, bench, slack, drc and lvs), and
-two items are open, both listed in `signoff/pending`. The routing check's
-`top_layer` item is the same `tool:` row as release 1.0's (`make
-signal-layers` stands in and passes). The goals check's `nets_rerouted`
-is a goal of the ECO's own and is missed: 523 nets were rerouted, where
-the goal allows the 488 that the ECO changed or deleted, because 35 held
-nets beside changed pins had to be routed again. Every other goal of the ECO
-is met. Release 1.0, rebuilt in the same run, ended SIGNOFF OPEN with only
-the `top_layer` row open, as in r19, r24 and r25. `make release-eco` (the
-release bars on release 1.1) ended SIGNOFF FAIL with 29 passed (the
-record check 21 of 21) and failed: routing (the `top_layer` row, which
-the bars do not allow open) and goals (`nets_rerouted`).
+Release 1.1's sign-off run in r27 ended SIGNOFF OPEN: 29 checks passed
+(among them frozen, goals, equiv, rtl, gatesim, bench, slack, drc and
+lvs), and one item is open: the routing check's `top_layer` item, the
+same `tool:` row as release 1.0's in `signoff/pending` (`make
+signal-layers` stands in and passes). Every goal of the ECO is met,
+among them `nets_rerouted`: 488 nets rerouted, exactly the 370 that the
+ECO changed and the 118 that it deleted. Release 1.0, rebuilt in the same
+run, ended SIGNOFF OPEN with only the `top_layer` row open, as in r19 and
+r24 to r26. `make release-eco` (the release bars on release 1.1) ended
+SIGNOFF FAIL with 30 passed (among them goals and the record check, 21 of
+21) and failed only routing: the `top_layer` row, which the bars do not
+allow open.
 
 ## Targets and results
 
-Figures of release 1.1 come from run r26 (commit a9ecf6c; sign-off run of
+Figures of release 1.1 come from run r27 (commit c7bd975; sign-off run of
 `signoff/zapala_srp_eco.toml` and the own checks on the ECO database)
 unless a row names another run. Release 1.0, rebuilt in the same run,
 gave worst setup +0.362 ns and hold +0.044 ns, core skew 0.615 and 0.438
-ns, 26,244 placed cells and 2.43 m of wire, as in r24 and r25.
+ns, 26,244 placed cells and 2.43 m of wire, as in r24 to r26.
 
 | Target | Specification | Measured (release 1.1) | Run |
 |---|---|---|---|
-| Core clock | 100 MHz, setup met at every corner | worst setup +0.388 ns (func, slow); 44,273 timed endpoints | r26 |
-| Hold | met at every corner in every mode | worst hold +0.044 ns (fast) | r26 |
-| Slew, capacitance, antennas | the kit's limits | 0 pins over, 0 antenna nets | r26 |
-| Memories in test mode | every macro idle while `test_mode` is high | `A_MEN`, `A_WEN`, `A_REN` and SRAM clock gate `GATE` held at 0 on all 8 macros (own check); 0 enable changes and 0 macro clocks over 17,504 checks in the scan shift simulation; bench test-mode run passes on the RTL and both netlists, fails on release 1.0's RTL and netlist | r26 |
-| Shift rate | one word per core cycle | 100% (`bench_shift_rate_pct`) | r26 bench |
-| Record rate | one record per cycle with work | 100% (`bench_record_rate_pct`) | r26 bench |
-| Fail-stop latency | at most 12 core cycles | 11.05 cycles (`bench_fail_stop_cycles`) | r26 bench |
-| Instances | 16,156 planned (first synthesis at depth 30), at most 32,400 | 16,159 at synthesis of the patched RTL, 26,298 placed | r26 |
+| Core clock | 100 MHz, setup met at every corner | worst setup +0.355 ns (func, slow); 44,273 timed endpoints | r27 |
+| Hold | met at every corner in every mode | worst hold +0.044 ns (fast) | r27 |
+| Slew, capacitance, antennas | the kit's limits | 0 pins over, 0 antenna nets | r27 |
+| Memories in test mode | every macro idle while `test_mode` is high | `A_MEN`, `A_WEN`, `A_REN` and SRAM clock gate `GATE` held at 0 on all 8 macros (own check); 0 enable changes and 0 macro clocks over 17,504 checks in the scan shift simulation; bench test-mode run passes on the RTL and both netlists, fails on release 1.0's RTL and netlist | r27 |
+| Shift rate | one word per core cycle | 100% (`bench_shift_rate_pct`) | r27 bench |
+| Record rate | one record per cycle with work | 100% (`bench_record_rate_pct`) | r27 bench |
+| Fail-stop latency | at most 12 core cycles | 11.05 cycles (`bench_fail_stop_cycles`) | r27 bench |
+| Instances | 16,156 planned (first synthesis at depth 30), at most 32,400 | 16,159 at synthesis of the patched RTL, 26,301 placed | r27 |
 | `FAIL_BUFFER_DEPTH` | 12 to 30, the top of the range | 30 | r01 |
-| Core and die | 52% at the floorplan, square core, die at most 6,607,000 um2 | core 1844.64 um square, die 2570.40 um square (6,606,956 um2), cell area 613,485 um2 | r26 |
-| ECO | release 1.0's cells kept in place and size; cells added and removed within the ECO log; nets rerouted only where the ECO changed them | 0 moved, 0 resized, 166 added (172 with antenna diodes, within the log's 172), 118 removed (the plan's dead gates); 523 nets rerouted against the 488 changed or deleted: missed by 35 | r26 |
-| Scan chains | four, within 2% | 1370 to 1374 flops, 0.22% apart | r26 |
-| Detailed route and ECO | clean | 0 router violations | r26 |
-| Insertion delay, skew | 3.5 ns from the pad, 0.7 ns | core skew 0.608 ns at slow and 0.437 ns at fast over 4,852 core flops, latest flop 2.799 ns in func and 3.308 ns in shift (group 3) from the clock pad's core-side pin (own clock report, extracted) | r26 |
-| Port registers, clock slew | sign-off clocks check | met; worst clock slew 79.1 ps (limit 150 ps), port skew 0.481 ns | r26 |
-| Power, IR drop | 1.6% at the simulated power | 56.2 mW over the sustained window of the workload run; static drop 0.485% | r26 |
-| Workload IR | 2% at 1.25 times the heavier workload | shift 76.5 mW (heavier), VDD 0.858% and VSS 0.773% at 1.25 times; func 63.6 mW, VDD 0.653% at 1.25 times (estimate: SRAM power by access) | r26 |
-| DRC, LVS | clean | 0 markers; LVS 24 of 24 | r26 |
-| Equivalence | ECO layout equal to the patched RTL's netlist | proved, every item of the sign-off `equiv` check, with `scan_en` and `test_mode` at 0; the ECO layout also matches the patched RTL (`rtl`) | r26 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | r26 |
-| Mutants | caught | 29 of 30 in the general draw, 17 of 20 in control logic; the four survivors proved equivalent at their module's pins (`make mutant-proofs`) | r26 |
+| Core and die | 52% at the floorplan, square core, die at most 6,607,000 um2 | core 1844.64 um square, die 2570.40 um square (6,606,956 um2), cell area 613,501 um2 | r27 |
+| ECO | release 1.0's cells kept in place and size; cells added and removed within the ECO log; nets rerouted only where the ECO changed them | 0 moved, 0 resized, 166 added (175 with antenna diodes, within the log's 175), 118 removed (the plan's dead gates); 488 nets rerouted, the 370 changed and 118 deleted ones, none beside them | r27 |
+| Scan chains | four, within 2% | 1370 to 1374 flops, 0.22% apart | r27 |
+| Detailed route and ECO | clean | 0 router violations | r27 |
+| Insertion delay, skew | 3.5 ns from the pad, 0.7 ns | core skew 0.610 ns at slow and 0.436 ns at fast over 4,852 core flops, latest flop 2.796 ns in func and 3.306 ns in shift (group 3) from the clock pad's core-side pin (own clock report, extracted) | r27 |
+| Port registers, clock slew | sign-off clocks check | met; worst clock slew 79.1 ps (limit 150 ps), port skew 0.484 ns | r27 |
+| Power, IR drop | 1.6% at the simulated power | 56.2 mW over the sustained window of the workload run; static drop 0.485% | r27 |
+| Workload IR | 2% at 1.25 times the heavier workload | shift 76.5 mW (heavier), VDD 0.858% and VSS 0.774% at 1.25 times; func 63.6 mW, VDD 0.653% at 1.25 times (estimate: SRAM power by access) | r27 |
+| DRC, LVS | clean | 0 markers; LVS 24 of 24 | r27 |
+| Equivalence | ECO layout equal to the patched RTL's netlist | proved, every item of the sign-off `equiv` check, with `scan_en` and `test_mode` at 0; the ECO layout also matches the patched RTL (`rtl`) | r27 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | r27 |
+| Mutants | caught | 29 of 30 in the general draw, 17 of 20 in control logic; the four survivors proved equivalent at their module's pins (`make mutant-proofs`) | r27 |
 | Estimates against extraction | closure aim: global route within 0.05 ns of extraction | median endpoint within 0.006 ns; worst setup 0.192 ns, worst hold 0.155 ns (slow) and 0.034 ns (fast) apart (`make estimate-compare` on release 1.0's routed netlist, missed) | r26 |
 
 ### Power and IR drop by workload
 
 Static drop on the kit's resistances at the typical corner, from `make
-handoff-eco` of r26 (`build/handoff_eco/ir/`), on release 1.1's database.
+handoff-eco` of r27 (`build/handoff_eco/ir/`), on release 1.1's database.
 The func workload is the bench's sustained stream (every channel failing,
 log, mask and signature banks busy every cycle); the shift workload has
 every scan flop toggling each shift cycle at 50 MHz. Functional SRAM power
@@ -128,10 +135,10 @@ is an estimate.
 
 | Figure | func | shift |
 |---|---|---|
-| Clock / sequential / combinational / macro (mW) | 13.3 / 14.3 / 3.1 / 32.9 | 14.0 / 44.1 / 18.3 / 0.0 |
+| Clock / sequential / combinational / macro (mW) | 13.3 / 14.3 / 3.1 / 32.9 | 14.0 / 44.2 / 18.3 / 0.0 |
 | Core power (mW) | 63.6 (estimate) | 76.5 |
 | VDD drop at 1x, 1.25x | 0.523%, 0.653% | 0.687%, 0.858% |
-| VSS drop at 1x, 1.25x | 0.460%, 0.575% | 0.618%, 0.773% |
+| VSS drop at 1x, 1.25x | 0.460%, 0.575% | 0.619%, 0.774% |
 
 The shift workload is the heavier. Its drop maps at 1.25 times are
 `doc/ir_vdd.png` and `doc/ir_vss.png`; the worst pins lie near the centre of
@@ -215,7 +222,7 @@ in `signoff/pending`.
 A rebuild from the same commit repeats release 1.0's run exactly, to the
 final GDS. Each stage's database checksum is in
 `build/checks/checksums.txt` (`make checksums`, part of `make signoff`),
-and `runs/r26_release_1_1.rst` gives them for r26.
+and `runs/r27_release_1_1.rst` gives them for r27.
 
 - Every database of release 1.0 from synthesis to the final GDS was the
   same byte for byte in r21, r23 and r24, at eight threads, with r23 run
@@ -235,12 +242,15 @@ and `runs/r26_release_1_1.rst` gives them for r26.
   orientation (N against FN; r18 against r19, r20 against r21), which the
   clock tree stage's legalization removes. Its cause is inside the placer,
   not in the flow's scripts.
-- Release 1.0's databases in r25 and r26 equal r24's from the clock tree
-  on. Release 1.1's ECO of r25, run a second time at eight threads on
+- Release 1.0's databases in r25, r26 and r27 equal r24's from the clock
+  tree on. Release 1.1's ECO of r25, run a second time at eight threads on
   r24's release 1.0 databases, gave r25's edit script, databases and GDS
   byte for byte, and so did r26's (a changed plan), run again at eight
-  threads on copies of r26's release 1.0 databases. The ECO was not run
-  under another heap layout.
+  threads on copies of r26's release 1.0 databases. r27's ECO (a changed
+  route), run again at eight threads under the other heap layout on copies
+  of r26's release 1.0 databases, which equal r27's, gave r27's edit
+  script, databases, DEF and GDS byte for byte; run at six threads, it
+  gave r27's ECO and final databases too.
 
 A run on another machine of the same kind was not tried after the change.
 The record check's bars (2%) hold such a run to the run of record.
@@ -267,14 +277,20 @@ applied to a copy; the RTL in `rtl/` is release 1.0's.
 
 ## Closed and open
 
-Closed on this commit (release 1.1, run r26):
+Closed on this commit (release 1.1, run r27):
 
 - Every memory keeps its contents through test mode. One `make signoff`
   from an empty build folder rebuilds release 1.0, runs its sign-off and
   own checks, builds the ECO on release 1.0's final database and runs its
   sign-off and own checks. The ECO's frozen check (ports, pins, pin order,
   outline, clock tree, placement) passed, with only the 118 dead gates
-  excepted; no cell of release 1.0 moved or changed size.
+  excepted; no cell of release 1.0 moved or changed size. Every goal of
+  the ECO is met, among them the rerouted nets: 488, the 370 changed and
+  118 deleted ones, where r26 also rerouted 35 held nets beside them. The
+  route had held every unchanged wire 0.1 um too long at each end in the
+  router's view; with the held boxes shortened, the first round left one
+  violation, which the maze route cleared (r27 record). The release 1.1
+  sign-off is OPEN on the `top_layer` tool row alone.
 - The ECO copies 147 gates where r24 copied 683. Each reused net is proved
   by SAT to carry the patched bit's function, and the plan proves that
   every changed register input keeps its function with `test_mode` low.
@@ -303,34 +319,23 @@ Closed on this commit (release 1.1, run r26):
   13 bad runs pass).
 - Hold at the fast corner of release 1.1 is +0.044 ns, as in release 1.0.
 - Release 1.0 repeats byte for byte from the clock tree to its GDS, and
-  the ECO of r26 repeated byte for byte (Repeatability, above).
+  the ECO of r27 repeated byte for byte under another heap layout
+  (Repeatability, above).
 - The integration guide's input edges, output delays at the board load
-  and output slacks come from `make io-timing` on r26 (release 1.0; release
-  1.1 is within 0.04 ns).
+  and output slacks come from `make io-timing` on r26 (release 1.0, the
+  same databases in r27); release 1.1 of r27 is within 0.035 ns of them.
 - `make ci` passes in a clean clone with an empty HOME, with the function
   checks of release 1.1's patched sources and the mutant proofs.
 
 Open:
 
-- The ECO's goal on rerouted nets is missed: 523 against 488 (project row
-  in `signoff/pending`). The route holds every unchanged wire, but 35 held
-  nets had to be freed and routed again (43 in r25, before new cells were
-  kept off every held wire). The violations that called for them lie at
-  pins of release 1.0 cells where a changed net's new route meets a held
-  wire. Release 1.0's own wires show that a legal route exists there, but
-  the router does not find it; the trials on the router's guides, seeds,
-  global route and iteration settings are listed in the r26 record, and
-  none removed a violation. Keeping the wires of nets that only lost pins
-  of dead gates broke the Metal1 minimum area rule at the stubs (106
-  markers on a development build), so every changed net is routed again.
-  Because of this goal the ECO's sign-off is OPEN on two rows, and its
-  release bars fail.
 - The routing check's `top_layer` item (`tool:` rows for both
-  configurations in `signoff/pending`, signoff 1.6d, tried again on r25
-  and in r26):
+  configurations in `signoff/pending`, signoff 1.6d, tried again on r25,
+  r26 and r27):
   the command counts the 64 port pins on the bond pads' TopMetal2 as
   signal nets above Metal5. `make signal-layers` stands in and passes on
-  both databases. Because of this row neither release is signed off.
+  both databases. Because of this row neither release is signed off, and
+  release 1.1's release bars fail on it.
 - Estimates against extraction (project row `estimate_compare` in
   `signoff/pending`): the closure aim of 0.05 ns is missed. On r26's
   routed netlist of release 1.0 the worst setup is 0.192 ns and the worst
@@ -343,4 +348,11 @@ Open:
   compactor are proved on one clock, which describes the chip outside scan
   shift only.
 - Global routing can send a clock net round a macro; `make clock-detours`
-  finds such nets and passed on both databases of r26.
+  finds such nets and passed on both databases of r27.
+- The ECO's maze route (`flow/lib/eco_maze.py`) routed one net in r27. It
+  keeps the technology LEF's spacing tables and minimum area, and the
+  router's checker on the regular wires, the sign-off's DRC and LVS passed
+  on its result; it has not yet met a case where that check fails on its
+  own route. Every changed net is routed again in full: keeping the wires
+  of nets that only lost pins of dead gates broke the Metal1 minimum area
+  rule at the stubs (106 markers on a development build before r26).

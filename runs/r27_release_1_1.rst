@@ -112,7 +112,7 @@ on three changed nets and routed them again with no violation. The
 sign-off goals check counts 488 rerouted nets (the 370 changed and the 118
 deleted) against at most 488: the goal is met, and its pending row is
 gone. The plan and the edit are r26's (the same ``eco_edits.tcl``); the
-route differs, so the diodes and the repair differ slightly from r26's.
+route differs, and with it the antenna diodes (nine against six).
 
 Verdicts
 --------

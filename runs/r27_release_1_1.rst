@@ -107,7 +107,23 @@ The route (``build/zapala_srp_eco/logs/6_eco.log``):
    held 25140 wired nets, routing 3 open nets          (after antenna repair)
    round 1: 0 router violations
 
-No held net was freed (37 in r26). One antenna round placed nine diodes
+Nets whose wires differ from release 1.0's, measured by a scratch script
+that compares the wire shapes of both final databases (not kept in the
+project); no Metal1 wire and nothing above Metal5 changed:
+
+.. code-block:: text
+
+   nets with new wiring 369
+     Metal2        5,051 um
+     Metal3       10,638 um
+     Metal4       13,131 um
+     Metal5        6,110 um
+     Via1          1,341 vias
+     Via2          1,476 vias
+     Via3            780 vias
+     Via4            364 vias
+
+No held net was freed (37 in r26; r26 gave 405 nets new wiring). One antenna round placed nine diodes
 on three changed nets and routed them again with no violation. The
 sign-off goals check counts 488 rerouted nets (the 370 changed and the 118
 deleted) against at most 488: the goal is met, and its pending row is
@@ -152,57 +168,70 @@ do not allow open.
 Before and after
 ----------------
 
-Sign-off figures of release 1.0 (r27, equal to r26's), release 1.1 in r26
-and release 1.1 in r27, read from the sign-off reports.
+Sign-off figures of release 1.0 in r19 (its run of record) and r27 (equal
+to r26's; the clock tree stage's fix of r21 moved them from r19's),
+release 1.1 in r26 and release 1.1 in r27, read from the sign-off reports.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - r19, release 1.0
      - r27, release 1.0
      - r26, release 1.1
      - r27, release 1.1
    * - Worst setup slack (ns)
+     - +0.247
      - +0.362
      - +0.388
      - +0.355
    * - Worst hold slack (ns)
+     - +0.049
      - +0.044
      - +0.044
      - +0.044
    * - Timed endpoints
+     - 45,031
      - 45,025
      - 44,273
      - 44,273
    * - Worst clock slew (ps)
+     - 79.5
      - 79.1
      - 79.1
      - 79.1
    * - Port register skew (ns)
+     - 0.490
      - 0.492
      - 0.481
      - 0.484
    * - Latest clock arrival (ns)
+     - 3.504
      - 3.501
      - 3.507
      - 3.504
    * - Synthesized cells
      - 16,156
+     - 16,156
      - 16,159
      - 16,159
    * - Placed cells
+     - 26,248
      - 26,244
      - 26,298
      - 26,301
    * - Cell area (um2)
+     - 612,977
      - 612,959
      - 613,485
      - 613,501
    * - Wire length (um)
+     - 2,431,756
      - 2,431,520
      - 2,445,485
      - 2,445,231
    * - Vias
+     - 212,757
      - 213,134
      - 214,456
      - 214,300
@@ -210,7 +239,9 @@ and release 1.1 in r27, read from the sign-off reports.
      - 0, 0
      - 0, 0
      - 0, 0
+     - 0, 0
    * - Power (mW)
+     - 56.19
      - 56.20
      - 56.21
      - 56.21
@@ -218,11 +249,14 @@ and release 1.1 in r27, read from the sign-off reports.
      - 0.485
      - 0.485
      - 0.485
+     - 0.485
    * - Line, branch coverage (%)
      - 99.8, 99.2
      - 99.8, 99.2
      - 99.8, 99.2
+     - 99.8, 99.2
    * - Mutants caught, all (%)
+     - 93.3
      - 96.7
      - 96.7
      - 96.7
@@ -230,15 +264,19 @@ and release 1.1 in r27, read from the sign-off reports.
      - 85.0
      - 85.0
      - 85.0
+     - 85.0
    * - Cells added, removed
+     - n/a
      - n/a
      - 166, 118
      - 166, 118
    * - Cells resized, moved
      - n/a
+     - n/a
      - 0, 0
      - 0, 0
    * - Nets rerouted
+     - n/a
      - n/a
      - 523
      - 488
@@ -259,6 +297,24 @@ a swapped register input, the inhibit check on release 1.0's database (32
 pins) and on the enable moved back to ``scan_en`` (4 pins), and the bench
 on release 1.0's netlist and on its RTL (``FAIL  bench``, 13 of 14
 items).
+
+The bench's test-mode run on release 1.0's RTL (the sign-off command's
+bench, ``build/signoff/eco_rtl_1_0/bench/run.test=shift.log``), first and
+last failure lines of 42:
+
+.. code-block:: text
+
+   [551040.0 ns] BENCH FAIL shift: capture: result of the write to mask bank 0: got 0x00000000, expected 0x00000004
+   [551115.0 ns] BENCH FAIL shift: capture: error flag after the write to mask bank 0: status[3] not 1 after 4 cycles
+   [552600.0 ns] BENCH FAIL shift: capture: result of the write to mask bank 1: got 0x00000000, expected 0x00000004
+   [552675.0 ns] BENCH FAIL shift: capture: error flag after the write to mask bank 1: status[3] not 1 after 4 cycles
+   ...
+   [802505.0 ns] BENCH FAIL shift: mask word 2 after shift and capture: got 0x7f000000, expected 0x83000000
+   [805446.0 ns] BENCH FAIL shift: mask word 3 after shift and capture: got 0xfe0000ff, expected 0x020000ff
+   BENCH FAIL 41 mismatches
+
+The inhibit check on release 1.0's database: ``FAIL test-mode inhibit:
+32 pins not held at 0``.
 
 Repeatability
 -------------

@@ -116,6 +116,8 @@ eco-checks:
 # release 1.0's synthesized netlist and on its RTL, where a capture edge
 # still writes the memories. The RTL run is the sign-off command's bench
 # on a design file that names release 1.0's RTL beside the patched bench.
+# The route stage's layout check must find the short of a release 1.0
+# Metal2 segment copied onto a new net.
 ECO_RTL_1_0_DIR := build/checks/eco/bad/rtl_1_0
 eco-checks-bad: eco-sources
 	@status=0; \
@@ -129,6 +131,9 @@ eco-checks-bad: eco-sources
 	    --edits build/checks/eco/bad/eco_edits_swapped.tcl --summary build/checks/eco/bad/eco_plan_swapped.json \
 	  || status=1; \
 	$(MAKE) --no-print-directory test-mode-inhibit-bad LAYOUT_DATABASE=$(ECO_LAYOUT) CHECK_DIR=build/checks/eco || status=1; \
+	$(EXPECT_FAILURE) eco-route-check build/checks/eco/bad/route_check.log "FAIL route check" \
+	  openroad -python -exit tests/eco_route/check_layout_bad.py --base $(ECO_BASE) --out build/checks/eco/bad/route_check \
+	  || status=1; \
 	$(EXPECT_FAILURE) eco-bench-release-1-0 build/checks/eco/bad/bench_release_1_0.log "gate-bench: run test=shift FAIL" \
 	  $(PYTHON) tests/gate_bench/run_gate_bench.py $(OUT_DIR)/1_synth.v +test=shift --work build/gate_bench/release_1_0 \
 	  || status=1; \

@@ -205,7 +205,9 @@ eco-checks-bad`) are release 1.0's database and a copy with one enable put
 back on `scan_en` for the inhibit check, release 1.0's synthesized
 netlist for the bench's test-mode run, and a patched netlist with one
 register input swapped for its neighbour's, which the plan must refuse
-because that input no longer keeps its function with `test_mode` low. Last, `make checksums` lists every
+because that input no longer keeps its function with `test_mode` low,
+and a Metal2 segment of release 1.0 copied onto a new net, whose short
+the route stage's layout check must find. Last, `make checksums` lists every
 stage's database.
 
 The chip is one flat level with no hardened partitions, so flat timing

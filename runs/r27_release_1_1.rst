@@ -316,6 +316,13 @@ last failure lines of 42:
 The inhibit check on release 1.0's database: ``FAIL test-mode inhibit:
 32 pins not held at 0``.
 
+After the run, commit 3a5b26f gave the route stage's layout check a bad
+input of its own in ``make eco-checks-bad``: a Metal2 segment of release
+1.0 copied onto a new net. Run on r27's build with the rest of ``make
+eco-checks-bad`` (every bad input rejected), the check reported it:
+``FAIL route check: 2 violations, among them eco_check_bad_short against
+['_00000_']``.
+
 Repeatability
 -------------
 
@@ -361,7 +368,8 @@ Not run or not met
   run. The route's rules are the spacing tables and minimum area of the
   kit's technology LEF; the sign-off's ``drc`` (the kit's deck) and
   ``lvs`` passed on the result, but the maze route has not met a case
-  where the check fails on its own route.
+  where the check fails on its own route. The check itself fails on its
+  bad input (above).
 - The scripts of the development runs above (the nets routed alone, the
   first round's markers checked again on the regular wires) are not kept
   in the project.

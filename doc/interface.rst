@@ -121,7 +121,8 @@ every chip on a card needs its own MISO line.
 
 In test mode the SPI logic runs on the group 0 core clock and its frame logic
 is reset by ``rst_n``, so a tester can send one request after each chip reset,
-clocked by ``clk_core``. Its answer is not guaranteed to reach the result
+clocked by ``clk_core``. Bit 0 is sampled at the first rising edge of
+``clk_core`` after ``rst_n`` rises. Its answer is not guaranteed to reach the result
 byte at that clock rate. In release 1.1 a request to a mask, signature or log
 address is refused in test mode, as given under Collisions and limits.
 
@@ -136,6 +137,9 @@ only while a run is active. At other times they are ignored without a flag.
 ``rx_clk`` must have the frequency of ``clk_core``. The receive FIFO (eight
 words) absorbs the unknown phase between the two. If it is ever full, the
 arriving word is dropped and ``ERROR.RX_OVERFLOW`` is set.
+
+``rx_clk`` may stop and restart at any phase, also during a run. The last
+word sampled before it stops enters the FIFO at its next rising edge.
 
 Patterns and positions
 ----------------------
@@ -358,8 +362,7 @@ and a request is answered long before the next frame can complete another.
 Status and result bytes
 -----------------------
 
-The status byte shows the state sampled during the first bits of the same
-frame.
+The status byte shows the state at rising edge 5 of the same frame.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +569,8 @@ together with RX_RESET is always refused.
      - you hold log bank 1
    * - 6
      - ACTIVE_BANK
-     - the bank that the writer fills, or waits for while stalled
+     - the bank that the writer fills, or, while it is stalled, the bank that
+       it filled or handed over last
    * - 7
      - LOG_STALL
      - the writer's bank is held by you, so no record can be written
@@ -667,8 +671,8 @@ Run control
 statistics, ``TOTAL_FAILS``, ``DROPPED``, ``PATTERNS`` and ``fail_stop``. It
 empties the fail buffer and the compactor, returns both log banks to the writer
 with a count of 0, loads the fail limit from ``FAIL_LIMIT`` and opens the
-receive port. Words that the card presents after the RUN_START request has been
-answered are accepted.
+receive port. Words that the card presents after you have seen the result of
+the RUN_START write are accepted.
 
 ``RUN_STOP`` first closes the receive port. Once the ``rx_clk`` side has
 acknowledged its last write, the core drains the FIFO and the pipeline, saves
@@ -676,7 +680,8 @@ the last signature, and ``RUN`` falls. Each word accepted before the port
 closed is processed in full and belongs to the stopped run. Words presented
 after you have seen the result of the RUN_STOP write are not accepted. With
 ``rx_clk`` running, ``RUN`` falls within 32 core cycles of the request. If
-``rx_clk`` is stopped the stop cannot finish, and only a chip reset ends it.
+``rx_clk`` is stopped the stop waits for it. It finishes when ``rx_clk`` runs
+again, or a chip reset ends it.
 
 The compactor goes on after ``RUN`` falls until ``COMPACTOR_BUSY`` clears.
 Then you hand over the active bank and read the rest of the log.
@@ -730,7 +735,9 @@ outcome listed is correct.
        fail-stop test still count it.
    * - Both log banks held by you
      - ``LOG_STALL`` is set and the compactor waits. The receive side never
-       stalls, so the fail buffer fills and then drops as above.
+       stalls, so the fail buffer fills and then drops as above. The
+       compactor still holds one vector, so ``FAIL_BUFFER_DEPTH`` + 1 vectors
+       wait before the first drop.
    * - One-word pattern (a pattern start directly after a pattern start)
      - ``SHORT_PATTERN`` is set. Its word is compared, counted and logged, and
        it takes a pattern number, but its signature is not saved and its slot
@@ -761,7 +768,9 @@ outcome listed is correct.
    * - Statistics or counters read during a run
      - The value in the cycle of the read (order with the updates is free).
        Words read in separate requests can come from different cycles.
-   * - Request in a frame that runs while ``rst_n`` is low
+   * - Request whose completing edge comes before the fourth rising edge of
+       ``spi_sck`` after ``rst_n`` rises (a frame that runs while ``rst_n`` is
+       low included)
      - No request is made. The status byte shows CORE_RESET, and the result
        byte and the data read as 0.
    * - First frame after ``rst_n`` rises

@@ -456,8 +456,8 @@ each crossing takes at most three core cycles, including the unknown phase.
    * - Total
      - 15, within the specification's 16
 
-If ``rx_clk`` is stopped the handshake cannot complete and ``RX_BUSY`` stays
-set until a chip reset.
+If ``rx_clk`` stops, the handshake waits for it, and ``RX_BUSY`` stays set
+until ``rx_clk`` runs again or a chip reset.
 
 SPI frame reset
 ---------------

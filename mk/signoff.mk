@@ -95,6 +95,9 @@ layout-checks-bad:
 	$(EXPECT_FAILURE) clock-skew-bad $(CHECK_DIR)/bad/clock_skew.log "FAIL skew" \
 	  env DB=$(LAYOUT_DATABASE) MODE=func SKEW_LIMIT=0.01 SCRATCH=$(CHECK_DIR)/bad \
 	  $(OPENROAD) $(LAYOUT_CHECKS)/clock_report.tcl || status=1; \
+	$(EXPECT_FAILURE) clock-insertion-bad $(CHECK_DIR)/bad/clock_insertion.log "FAIL insertion g3 slow" \
+	  env DB=$(LAYOUT_DATABASE) MODE=shift SDC=tests/cases/shift_clock_pad_slow.sdc SCRATCH=$(CHECK_DIR)/bad \
+	  $(OPENROAD) $(LAYOUT_CHECKS)/clock_report.tcl || status=1; \
 	$(EXPECT_FAILURE) clock-slew-bad $(CHECK_DIR)/bad/clock_slew.log "FAIL clock slew" \
 	  env DB=$(LAYOUT_DATABASE) MODE=func SDC=tests/cases/func_clock_slew_tight.sdc SCRATCH=$(CHECK_DIR)/bad \
 	  $(OPENROAD) $(LAYOUT_CHECKS)/clock_report.tcl || status=1; \

@@ -403,29 +403,39 @@ report_to cts_paths_$mode.txt {
 }
 
 
-# Take the pad off every latency
-# Insertion counts from the clock pad's core-side pin p2c, so the board
-# driver and the pad cell itself are left out. The falling groups of test
-# mode start from the pad's falling edge, and in func the receive and SPI
-# trees start from their own pads.
-proc pad_core_pin {port} {
+# Measure the clock pads
+# Insertion counts from the clock's pad, the pad cell included. The board
+# driver's delay into the pad (the constraints' set_driving_cell) lies
+# outside the chip and is taken off every latency: the edge's arrival at
+# the pad cell's input pin. The falling groups of test mode start from the
+# falling edge there, and in func the receive and SPI trees start from
+# their own pads. The pad cell's own share is reported on its own, on the
+# late path.
+proc pad_pin {port term} {
   global block
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isPad]} {
-      return [sta_pin [[$iterm getInst] findITerm p2c]]
+      return [sta_pin [[$iterm getInst] findITerm $term]]
     }
   }
   error "cts: no pad found on $port"
 }
 
+set board_delay {}
 set pad_delay {}
 foreach port {clk_core rx_clk spi_sck} {
-  set pin [pad_core_pin $port]
+  set input [pad_pin $port pad]
+  set output [pad_pin $port p2c]
   foreach transition {rise fall} {
-    set times [clock_latencies [list $pin] $transition]
+    set board [clock_latencies [list $input] $transition]
+    set board_late $late_latency
+    clock_latencies [list $output] $transition
     foreach corner {slow fast} {
-      if {[dict exists $times $corner [get_full_name $pin]]} {
-        dict set pad_delay $port $transition $corner [dict get $times $corner [get_full_name $pin]]
+      if {[dict exists $board $corner [get_full_name $input]]} {
+        dict set board_delay $port $transition $corner [dict get $board $corner [get_full_name $input]]
+        dict set board_delay_late $port $transition $corner [dict get $board_late $corner [get_full_name $input]]
+        dict set pad_delay $port $transition $corner [expr {[dict get $late_latency $corner [get_full_name $output]] - \
+          [dict get $board_late $corner [get_full_name $input]]}]
       }
     }
   }
@@ -433,11 +443,11 @@ foreach port {clk_core rx_clk spi_sck} {
 
 # Measure the clock groups
 set groups [clock_groups]
-set latencies [clock_latencies [concat {*}[dict values $groups]]]
+set raw_latencies [clock_latencies [concat {*}[dict values $groups]]]
+set raw_late $late_latency
 set core_pins [concat [dict get $groups g0] [dict get $groups g1] [dict get $groups g2] [dict get $groups g3]]
-
-set pad_latencies {}
-set pad_late {}
+set latencies {}
+set late_latency {}
 dict for {group pins} $groups {
   set port clk_core
   if {$mode eq "func" && $group eq "rx"} {
@@ -447,12 +457,13 @@ dict for {group pins} $groups {
   }
   set transition [expr {$mode ne "func" && $group in {g2 g3} ? "fall" : "rise"}]
   foreach corner {slow fast} {
-    set pad [dict get $pad_delay $port $transition $corner]
+    set board [dict get $board_delay $port $transition $corner]
+    set board_late [dict get $board_delay_late $port $transition $corner]
     foreach pin $pins {
       set name [get_full_name $pin]
-      if {[dict exists $latencies $corner $name]} {
-        dict set pad_latencies $corner $name [expr {[dict get $latencies $corner $name] - $pad}]
-        dict set pad_late $corner $name [expr {[dict get $late_latency $corner $name] - $pad}]
+      if {[dict exists $raw_latencies $corner $name]} {
+        dict set latencies $corner $name [expr {[dict get $raw_latencies $corner $name] - $board}]
+        dict set late_latency $corner $name [expr {[dict get $raw_late $corner $name] - $board_late}]
       }
     }
   }
@@ -461,7 +472,7 @@ dict for {group pins} $groups {
 set insertion_limit 3.5
 set skew_limit 0.7
 report_to cts_clocks_$mode.txt {
-  puts "Clock pad delay to p2c in $mode mode, ns, midway between early and late paths"
+  puts "Clock pad cell delay from the pad to p2c in $mode mode, ns, late path"
   puts [format "%-8s %-6s %8s %8s" port corner rise fall]
   dict for {port edges} $pad_delay {
     foreach corner {slow fast} {
@@ -469,20 +480,17 @@ report_to cts_clocks_$mode.txt {
     }
   }
   puts ""
-  report_groups $groups $pad_latencies $pad_late \
-    "Clock groups, $mode mode: latency from the clock pad's p2c pin in ns, midway between early and late paths"
-  puts ""
   report_groups $groups $latencies $late_latency \
-    "Clock groups, $mode mode: latency from the clock port in ns, midway between early and late paths"
+    "Clock groups, $mode mode: latency from the clock pad in ns, midway between early and late paths"
   puts ""
-  puts "Insertion from p2c at the latest sink of each group on clk_core (limit $insertion_limit ns)"
+  puts "Insertion from the clk_core pad at the latest sink of each group on clk_core, late path (limit $insertion_limit ns)"
   foreach corner {slow fast} {
     dict for {group pins} $groups {
       if {$mode eq "func" && $group in {rx spi}} {
         continue
       }
-      lassign [latency_summary $pad_latencies $pad_late $corner $pins] count low mean high
-      puts [format "%-6s %-6s %8.3f %s" $group $corner $high [expr {$high <= $insertion_limit ? "met" : "MISSED"}]]
+      lassign [latency_summary $latencies $late_latency $corner $pins] count low mean high late_high
+      puts [format "%-6s %-6s %8.3f %s" $group $corner $late_high [expr {$late_high <= $insertion_limit ? "met" : "MISSED"}]]
     }
   }
   puts ""
@@ -490,7 +498,7 @@ report_to cts_clocks_$mode.txt {
     puts "Skew over all core groups (g0 to g3, limit $skew_limit ns)"
     foreach corner {slow fast} {
       lassign [latency_summary $latencies $late_latency $corner $core_pins] count low mean high
-      puts [format "%-6s %6d sinks, %.3f to %.3f from the port, skew %.3f %s" $corner $count $low $high \
+      puts [format "%-6s %6d sinks, %.3f to %.3f from the pad, skew %.3f %s" $corner $count $low $high \
         [expr {$high - $low}] [expr {$high - $low <= $skew_limit ? "met" : "MISSED"}]]
     }
   } else {

@@ -324,13 +324,65 @@ if {$parasitics eq "extract"} {
 }
 puts "clock_report: $parasitics parasitics"
 
+# Measure the clock ports
+# The edge's arrival at the input pin of each clock port's pad cell is read
+# per corner, edge and path side. It is the board driver's delay into the
+# port (the constraints' set_driving_cell), which lies outside the chip
+# and is taken off every latency below.
+proc measure_ports {} {
+  global port_arrival block
+  sta::worst_slack_cmd max
+  set pad_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isPad] && [pad_port $inst] in {clk_core rx_clk spi_sck}} {
+      dict set pad_pins [pad_port $inst] [sta::find_pin "[$inst getName]/pad"]
+    }
+  }
+  foreach port {clk_core rx_clk spi_sck} {
+    if {![dict exists $pad_pins $port]} {
+      puts "clock_report: FAIL the pad of $port is not found"
+      exit 1
+    }
+    set vertex [lindex [[dict get $pad_pins $port] vertices] 0]
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner clock mark]} {
+            continue
+          }
+          if {$clock ne $port} {
+            continue
+          }
+          set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set port_arrival([list $corner $clock $mark $side]) \
+            [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+        }
+        $paths finish
+      }
+    }
+  }
+}
+
+proc port_delay {corner clock mark side} {
+  global port_arrival
+  set key [list $corner $clock $mark $side]
+  if {![info exists port_arrival($key)]} {
+    puts "clock_report: FAIL no arrival of $clock $mark at its port, $side path, $corner corner"
+    exit 1
+  }
+  return $port_arrival($key)
+}
+
 # Measure clock latencies
-# Each pin's latency of its rising edge is taken midway between the early
-# and the late path, less the source edge time, per clock and corner. The
-# late latency is kept as well. Pins are keyed by their database names,
+# Each pin's latency of its rising edge counts from the clock's port, the
+# pad cell included and the board driver left out, per clock and corner.
+# The late path gives the insertion. The latency midway between the early
+# and the late path gives the skew. Pins are keyed by their database names,
 # whose escapes differ from the timer's.
 proc measure {pins} {
-  global latency late_latency source_edge source_mark pad_delay
+  global latency late_latency source_edge source_mark
   sta::worst_slack_cmd max
   dict for {name pin} $pins {
     set vertex [lindex [$pin vertices] 0]
@@ -343,7 +395,7 @@ proc measure {pins} {
         }
         set edge [expr {$mark eq "^" ? "rise" : "fall"}]
         set edge_time [[sta::find_clock $clock] time $edge]
-        set time [expr {([$path arrival] - $edge_time) * 1e9}]
+        set time [expr {([$path arrival] - $edge_time) * 1e9 - [port_delay $corner $clock $mark $side]}]
         set key [list $corner $clock $name]
         set source_edge($key) [expr {$edge_time * 1e9}]
         set source_mark($key) $mark
@@ -360,21 +412,16 @@ proc measure {pins} {
   }
   foreach key [array names late] {
     if {[info exists early($key)]} {
-      set pad 0.0
-      if {[lindex $key 1] eq "clk_core"} {
-        set pad [pad_delay_of [lindex $key 0] $source_mark($key)]
-      }
-      set latency($key) [expr {($early($key) + $late($key)) / 2.0 - $pad}]
-      set late_latency($key) [expr {$late($key) - $pad}]
+      set latency($key) [expr {($early($key) + $late($key)) / 2.0}]
+      set late_latency($key) $late($key)
     }
   }
 }
 
 # Measure the clock pad
-# Insertion counts from the clk_core pad's core-side pin, so the board
-# driver and the pad cell are taken off every latency. The pad's rising and
-# falling delays differ, and the falling groups of test mode start from its
-# falling edge.
+# The pad cell's share of the insertion is reported on its own, on the
+# late path. Its rising and falling delays differ, and the falling groups
+# of test mode start from its falling edge.
 proc measure_pad {pin} {
   global pad_delay
   sta::worst_slack_cmd max
@@ -388,23 +435,18 @@ proc measure_pad {pin} {
           continue
         }
         set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set time [expr {([$path arrival] - [[sta::find_clock clk_core] time $edge]) * 1e9}]
-        lappend times([list $corner $mark]) $time
+        set time [expr {([$path arrival] - [[sta::find_clock clk_core] time $edge]) * 1e9 - \
+          [port_delay $corner clk_core $mark $side]}]
+        if {$side eq "max"} {
+          lappend times([list $corner $mark]) $time
+        }
       }
       $paths finish
     }
   }
   foreach key [array names times] {
-    set pad_delay($key) [expr {([tcl::mathfunc::min {*}$times($key)] + [tcl::mathfunc::max {*}$times($key)]) / 2.0}]
+    set pad_delay($key) [tcl::mathfunc::max {*}$times($key)]
   }
-}
-
-proc pad_delay_of {corner mark} {
-  global pad_delay
-  if {![info exists pad_delay([list $corner $mark])]} {
-    return 0.0
-  }
-  return $pad_delay([list $corner $mark])
 }
 
 proc pin_of {inst term} {
@@ -428,39 +470,51 @@ if {$clock_pad_pin eq ""} {
   puts "clock_report: FAIL the clk_core pad is not found"
   exit 1
 }
+measure_ports
+foreach key [lsort [array names port_arrival]] {
+  if {[lindex $key 1] eq "clk_core" && [lindex $key 3] eq "max"} {
+    puts [format "clock_report: clk_core board driver %s %s edge %.3f ns to the pad, late path, not counted" \
+      [lindex $key 0] [expr {[lindex $key 2] eq "^" ? "rising" : "falling"}] $port_arrival($key)]
+  }
+}
 measure_pad $clock_pad_pin
 foreach key [lsort [array names pad_delay]] {
-  puts [format "clock_report: clk_core pad %s %s edge %.3f ns to p2c" [lindex $key 0] \
+  puts [format "clock_report: clk_core pad cell %s %s edge %.3f ns from pad to p2c, late path" [lindex $key 0] \
     [expr {[lindex $key 1] eq "^" ? "rising" : "falling"}] $pad_delay($key)]
 }
 measure $clock_pins
 
 # Summarize a set of flops on one clock
-# Returns count, minimum, mean, maximum, late maximum and the mean
-# source edge time, and names the pins that the clock does not reach.
+# Returns count, minimum, mean, maximum, late maximum, the mean source
+# edge time, the number of pins that the clock does not reach and the
+# latest pin on the late path.
 proc summary {corner clock insts {term CLK}} {
   global latency late_latency source_edge
   set values {}
-  set late_values {}
   set edges {}
   set unreached 0
+  set late_high ""
+  set latest ""
   foreach inst $insts {
-    set key [list $corner $clock "[$inst getName]/$term"]
+    set name "[$inst getName]/$term"
+    set key [list $corner $clock $name]
     if {![info exists latency($key)]} {
       incr unreached
       continue
     }
     lappend values $latency($key)
-    lappend late_values $late_latency($key)
     lappend edges $source_edge($key)
+    if {$late_high eq "" || $late_latency($key) > $late_high} {
+      set late_high $late_latency($key)
+      set latest $name
+    }
   }
   if {[llength $values] == 0} {
-    return [list 0 0 0 0 0 0 $unreached]
+    return [list 0 0 0 0 0 0 $unreached ""]
   }
   set count [llength $values]
   return [list $count [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / $count}] \
-    [tcl::mathfunc::max {*}$values] [tcl::mathfunc::max {*}$late_values] \
-    [expr {[tcl::mathop::+ {*}$edges] / $count}] $unreached]
+    [tcl::mathfunc::max {*}$values] $late_high [expr {[tcl::mathop::+ {*}$edges] / $count}] $unreached $latest]
 }
 
 # Report insertion and skew by group
@@ -477,7 +531,8 @@ proc group_clock {group} {
 }
 
 puts ""
-puts "Clock latency in $mode mode, ns from the clock pad's p2c pin, midway between early and late paths"
+puts "Clock latency in $mode mode, ns from the clock's port: min, mean and max midway between early and late paths,"
+puts "late_max on the late path, which is the insertion"
 puts [format "%-6s %-6s %-8s %6s %8s %8s %8s %8s %8s %8s" group corner clock flops min mean max skew late_max edge]
 set edge_times {}
 foreach corner $report_corners {
@@ -485,7 +540,7 @@ foreach corner $report_corners {
   foreach group {g0 g1 g2 g3 rx spi} {
     set insts [expr {[dict exists $flop_groups $group] ? [dict get $flop_groups $group] : {}}]
     set clock [group_clock $group]
-    lassign [summary $corner $clock $insts] count low mean high late_high edge unreached
+    lassign [summary $corner $clock $insts] count low mean high late_high edge unreached latest
     puts [format "%-6s %-6s %-8s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $group $corner $clock $count \
       $low $mean $high [expr {$high - $low}] $late_high [expr {$edge + $mean}]]
     if {$group in {g0 g1 g2 g3}} {
@@ -499,8 +554,9 @@ foreach corner $report_corners {
     if {$clock ne "clk_core"} {
       continue
     }
-    judge [expr {$high <= $insertion_limit}] "insertion $group $corner" \
-      [format "%.3f ns at the latest flop (limit %.3f)" $high $insertion_limit]
+    judge [expr {$late_high <= $insertion_limit}] "insertion $group $corner" \
+      [format "%.3f ns from the clk_core pad to the latest flop %s, late path (limit %.3f)" $late_high $latest \
+        $insertion_limit]
     if {$mode ne "func"} {
       judge [expr {$high - $low <= $skew_limit}] "skew $group $corner" \
         [format "%.3f ns within the group (limit %.3f)" [expr {$high - $low}] $skew_limit]
@@ -515,7 +571,7 @@ foreach corner $report_corners {
 
 # Report the group edges
 puts ""
-puts "Group edge times in $mode mode, ns after the rising edge of clk_core at its pad"
+puts "Group edge times in $mode mode, ns after the rising edge of clk_core at its port, mean latency"
 puts [format "%-6s %8s %8s %8s %8s" corner g0 g1 g2 g3]
 foreach corner $report_corners {
   set row {}

@@ -13,7 +13,18 @@
 # back at the nearest one and legalized along the rows, and a failed round's
 # diodes are legalized again. The nets of the moved diodes, or of every
 # diode of a failed round, lose their wires so that the next detailed
-# route connects them.
+# route connects them. Legalizing along the rows also shifts other cells
+# (r32: up to 43.9 um), whose wires then miss their pins and stop the
+# router (DRT-0206), so the nets of every cell that moved lose their wires
+# as well.
+proc placement_snapshot {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
 proc antenna_round {diode} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +34,7 @@ proc antenna_round {diode} {
       dict set before [$inst getName] 1
     }
   }
+  set places [placement_snapshot $block]
   set failed [catch {repair_antennas $diode -iterations 1 -ratio_margin 30} message]
   if {$failed && ![string match *DPL-0036* $message]} {
     error $message
@@ -74,18 +86,34 @@ proc antenna_round {diode} {
   }
 
   # Route the changed nets again
-  set nets {}
+  set nets [dict create]
   foreach inst [expr {$failed ? $new_diodes : $moved}] {
     set net [[$inst findITerm A] getNet]
-    if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
     }
   }
-  foreach net $nets {
+  set shifted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || \
+          [dict get $places $name] eq [concat [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "antenna: $shifted cells that were placed before the round have moved"
+  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "antenna: [llength $nets] nets of the round's diodes will be routed again"
+  puts "antenna: [dict size $nets] nets of the round's diodes and moved cells will be routed again"
 }

@@ -292,7 +292,7 @@ the shift cycle, which spreads the shift current. The stagger unit sits at the
 root of the core clock tree and builds the four group clocks as follows:
 
 * ``clk_d`` is ``clk_core`` through ``STAGES`` delay cells
-  (``sg13g2_dlygate4sd3_1``).
+  (``sg13g2_dlygate4sd1_1``).
 * ``clk_late`` selects ``clk_d`` when ``test_mode`` and ``scan_en`` are both
   high, and ``clk_core`` otherwise.
 * Group 0 is ``clk_core`` and group 1 is ``clk_late``.
@@ -334,13 +334,13 @@ a rising and a falling group are half-cycle paths of 10 ns, the same as the
 functional period.
 
 The step is as large as the specification's 3.5 ns insertion limit allows for
-groups 1 and 3 at the slow corner. One ``sg13g2_dlygate4sd3_1`` stage takes
-0.59 ns at the slow corner and 0.25 ns at the fast corner in the placed
-clock tree. Without a step, the latest group 1 flop arrives 2.72 ns after the
-pad's core-side pin in func, so ``STAGES`` is 1, which puts the latest
-group 3 flop at 3.44 ns in shift. The four-stage chain of the first clock tree run
-gave a 2.30 ns step and put group 3 at 6.3 ns in shift. The clock script
-reports the four edge times in shift and in capture.
+groups 1 and 3 at the slow corner. In shift, group 3 takes the pad's falling
+edge, which the pad cell passes 0.68 ns later than a rising one at the slow
+corner, and the late mux, the late inverter and its group mux as well as the
+step. So ``STAGES`` is 1, on the smallest kit delay cell,
+``sg13g2_dlygate4sd1_1``, which takes about 0.25 ns at the slow corner and
+0.1 ns at the fast corner in the placed clock tree. The clock script reports
+the four edge times in shift and in capture.
 
 Clock tree
 ----------
@@ -348,10 +348,11 @@ Clock tree
 ``clk_core`` enters at the south-east corner and runs on a buffered trunk with
 a non-default rule to the stagger unit, which sits at the centroid of the
 core-domain flops. Core-domain flops are kept out of the far north-west
-corner. Insertion is counted from the pad's core-side pin, so the board
-driver and the pad cell itself (0.4 ns on a rising and 1.0 ns on a falling
-edge at the slow corner) are not part of it. The limits are in the table
-below.
+corner. Insertion counts from the ``clk_core`` pad, the pad cell included,
+to the late arrival at the latest flop of each group, in every mode and at
+both corners. The pad cell takes 0.14 ns on a rising and 0.82 ns on a
+falling edge at the slow corner. The board driver's delay into the pad lies
+outside the chip and is not counted. The limits are in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +360,7 @@ below.
 
    * - Item
      - Limit
-   * - Insertion from the ``clk_core`` pad's core-side pin (``p2c``)
+   * - Insertion from the ``clk_core`` pad
      - 3.5 ns for each group in all modes
    * - Skew in func
      - 0.7 ns over all core flops
@@ -804,7 +805,7 @@ between the mask banks, and none under a macro or its halo.
    * - ``sg13g2_antennanp``
      - 2
      - ``diode``
-   * - ``sg13g2_dlygate4sd1_1``
+   * - ``sg13g2_dlygate4sd2_1``
      - 1
      - ``delay``
    * - ``sg13g2_tielo``
@@ -821,7 +822,7 @@ Every gate input of a cluster sits on one of its tie-low cells, which share
 the inputs so that none drives more than eight, and every output is open. The diodes' pins are open. Spares are named
 ``spare_<cluster>_<kind>_<n>`` and are set ``dont_touch`` after their
 supplies are connected, so no repair step sizes, buffers or removes them.
-The delay gate is not the stagger unit's ``sg13g2_dlygate4sd3_1``.
+The delay gate is not the stagger unit's ``sg13g2_dlygate4sd1_1``.
 
 About 32 spare flops are the design's scan flop with D on a tie-low cell of
 the cluster and ``RESET_B`` on its tie-high cell. One stands in each of 28

@@ -5,7 +5,7 @@ module delay_cell (
   output logic signal_out
 );
 
-  sg13g2_dlygate4sd3_1 u_cell (
+  sg13g2_dlygate4sd1_1 u_cell (
     .A(signal_in),
     .X(signal_out)
   );

@@ -46,7 +46,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024
 # The kit delay cell gets a model with delay, so the shift clock step of
 # groups 1 and 3 shows in simulation.
 [sim]
-models = ["tb/sg13g2_dlygate4sd3_1.v"]
+models = ["tb/sg13g2_dlygate4sd1_1.v"]
 
 # Power workload
 # The workload run brackets its sustained stream (every channel failing, the

@@ -1,11 +1,11 @@
 # Zapala-SRP clock structure
 
 set trunk_cell sg13g2_buf_16
-set trunk_spacing 600.0
+set trunk_spacing 900.0
 set branch_spacing 700.0
 
 # The tree builder skips a net that a buffer of its own list drives, so
-# the split buffers and branches use a cell that the tree does not.
+# the branches use a cell that the tree does not.
 set split_cell sg13g2_buf_16
 set tree_root_cell sg13g2_buf_8
 set tree_cells {sg13g2_buf_8}
@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock: moved $moved clock gates to their registers"
 
-# Split the group 0 sinks from the stagger inputs
+# Return the pins on a net, except those of matching instances
 proc pins_except {net pattern} {
   set pins {}
   foreach iterm [net_loads $net] {
@@ -149,14 +149,8 @@ proc pins_except {net pattern} {
 }
 
 set hub_exclude {^u_core\.(u_stagger|u_rx_clock_mux|u_spi_clock_mux)\.}
-set root(g0) [db_instance [insert_buffer -buffer_cell $split_cell -load_pins [pins_except $core_clock_net $hub_exclude] \
-  -location [list [expr {[lindex $hub 0] + 20.0}] [lindex $hub 1]] -buffer_name clock_g0_split -net_name clock_g0_net]]
-
-# Split the group 1 sinks from the late inverter and the group 3 mux
-set root(g1) [db_instance [insert_buffer -buffer_cell $split_cell -load_pins [pins_except $group_net(g1) $stagger_pattern] \
-  -location [list [expr {[lindex $hub 0] + 20.0}] [expr {[lindex $hub 1] + 7.56}]] -buffer_name clock_g1_split -net_name clock_g1_net]]
-set tree_net(g0) [[$root(g0) findITerm X] getNet]
-set tree_net(g1) [[$root(g1) findITerm X] getNet]
+set tree_net(g0) $core_clock_net
+set tree_net(g1) $group_net(g1)
 set tree_net(g2) $group_net(g2)
 set tree_net(g3) $group_net(g3)
 
@@ -164,7 +158,12 @@ set tree_net(g3) $group_net(g3)
 # The tree builder places its root at the centre of the sinks and leaves
 # the wire from the driver unbuffered, which behind a stagger mux cost
 # 0.4 ns on the 600 um to the statistics slice of group 3. Each group
-# therefore gets a buffered branch from the hub that ends there.
+# therefore gets a buffered branch from the hub that ends there. The first
+# buffer of a branch stands at the hub and takes the group's sinks off the
+# stagger nets: group 0's off the pad net, whose other loads are the
+# stagger, receive and SPI muxes, and group 1's off the late mux, which also
+# drives the late inverter and the group 3 mux. A split buffer ahead of
+# the branch cost groups 0 and 1 one buffer stage (0.16 ns) in r32.
 set group_branch {}
 foreach group {g0 g1 g2 g3} {
   set sum_x 0.0
@@ -179,11 +178,23 @@ foreach group {g0 g1 g2 g3} {
   set centre [clear_of_macros [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
   set points [route_points $hub $centre $branch_spacing vertical]
   lappend points $centre
-  set loads {}
-  foreach iterm [net_loads $tree_net($group)] {
-    lappend loads [sta_pin $iterm]
+  if {$group eq "g0"} {
+    set loads [pins_except $tree_net(g0) $hub_exclude]
+  } elseif {$group eq "g1"} {
+    set loads [pins_except $tree_net(g1) $stagger_pattern]
+  } else {
+    set loads {}
+    foreach iterm [net_loads $tree_net($group)] {
+      lappend loads [sta_pin $iterm]
+    }
   }
   set branch [buffer_chain $loads [clear_points $points] $split_cell clock_${group}_branch]
+  # The late mux drives group 1's branch, the late inverter and the group 3
+  # mux, so a smaller first buffer on group 1 speeds up group 3, whose
+  # insertion in shift is the largest.
+  if {$group eq "g1"} {
+    [lindex $branch 0] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
   dict set group_branch $group $branch
   set tree_net($group) [[[lindex $branch end] findITerm X] getNet]
   puts [format "clock: %s branch of %d buffers to %.1f %.1f" $group [llength $branch] {*}$centre]
@@ -259,6 +270,87 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_names " "] -buf_list $tree_cells -root_buf $tree_root_cell \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -macro_clustering_size 8 \
   -distance_between_buffers 450 -apply_ndr none
+detailed_placement
+
+# Take a buffer out of its net
+# Its loads move to the net that drives it.
+proc unbuffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# Take out tree levels that only split in two
+# Below each group's branch the builder splits its tree in two beside the
+# branch end, first into the registers on the group clock and the gated
+# trees, then again: in r32 group 3 passed five buffer stages of 0.11 to
+# 0.16 ns between its mux and its clock gates, three of them driving two
+# or three loads. A tree buffer, or a branch buffer after the first, that
+# drives only buffers is taken out where its driver then drives four loads
+# at most, which takes a stage off every path below it. The first branch
+# buffer at the hub stays, so that the stagger cells drive no long wire.
+proc collapse_small_levels {nets limit} {
+  global collapsed
+  set removed 0
+  foreach net $nets {
+    set changed 1
+    while {$changed} {
+      set changed 0
+      set loads [net_loads $net]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![regexp {^(clkbuf_|clock_g[0-3]_branch_)} [$inst getName]]} {
+          continue
+        }
+        set below [net_loads [[$inst findITerm X] getNet]]
+        set only_buffers 1
+        foreach load $below {
+          if {![regexp {^sg13g2_buf} [[[$load getInst] getMaster] getName]]} {
+            set only_buffers 0
+          }
+        }
+        if {!$only_buffers || [llength $loads] - 1 + [llength $below] > $limit} {
+          continue
+        }
+        lappend collapsed $inst [[$inst findITerm X] getNet]
+        unbuffer $inst
+        incr removed
+        set changed 1
+        break
+      }
+    }
+  }
+  return $removed
+}
+set hub_nets {}
+foreach group {g0 g1 g2 g3} {
+  lappend hub_nets [[[lindex [dict get $group_branch $group] 0] findITerm X] getNet]
+}
+set collapsed {}
+puts "clock: [collapse_small_levels $hub_nets 4] small tree levels taken out"
+foreach group {g0 g1 g2 g3} {
+  set kept {}
+  foreach inst [dict get $group_branch $group] {
+    if {[lsearch -exact $collapsed $inst] < 0} {
+      lappend kept $inst
+    }
+  }
+  dict set group_branch $group $kept
+}
+set kept {}
+foreach net $ndr_nets {
+  if {[lsearch -exact $collapsed $net] < 0} {
+    lappend kept $net
+  }
+}
+set ndr_nets $kept
 detailed_placement
 
 # Split tree nets over the fanout limit
@@ -433,6 +525,11 @@ proc split_spread_nets {cell radius} {
       continue
     }
     foreach part $parts {
+      # A lone register stays on the net's driver, since a buffer of its
+      # own would add a stage to its path.
+      if {[llength $part] < 2} {
+        continue
+      }
       set pins {}
       foreach point $part {
         lappend pins [sta_pin [lindex $point 2]]
@@ -460,14 +557,13 @@ foreach net $ndr_nets {
 # off their pins and its rising delay off all others.
 
 # Pick a delay cell for a deficit
-# The largest delay cell is left to the stagger step, because the bench's
-# model gives every instance of it 0.5 ns, so a larger deficit is covered
-# over several rounds.
+# The smallest delay cell is left to the stagger step, because the bench's
+# model gives every instance of it the step's delay.
 proc delay_cell_for {deficit} {
-  if {$deficit > 0.42} {
-    return sg13g2_dlygate4sd2_1
+  if {$deficit > 0.65} {
+    return sg13g2_dlygate4sd3_1
   } elseif {$deficit > 0.3} {
-    return sg13g2_dlygate4sd1_1
+    return sg13g2_dlygate4sd2_1
   } elseif {$deficit > 0.14} {
     return sg13g2_buf_2
   }
@@ -577,30 +673,108 @@ puts "clock: [dict size $swapped] tree buffers strengthened"
 settle
 report_spread "latest strengthened"
 
-# Bring early leaves up to the latest pin of their group
+# Take the spread splits out below the strengthened buffers
+# A strengthened buffer drives the splits of a last net that spread too
+# far, and each split adds a stage to the latest registers of its group
+# (r32: the latest registers of group 3 sat behind such splits). Where a
+# strongest buffer drives only splits with eight registers at most below
+# them, the splits are taken out and the buffer drives the registers.
+set split_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || ![regexp {^(clkbuf|clock_split)} [$inst getName]]} {
+    continue
+  }
+  set splits {}
+  set registers 0
+  foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+    if {![string match clock_spread_split* [[$iterm getInst] getName]]} {
+      set registers 99
+      break
+    }
+    lappend splits [$iterm getInst]
+    incr registers [llength [net_loads [[[$iterm getInst] findITerm X] getNet]]]
+  }
+  if {$registers <= 8} {
+    lappend split_insts {*}$splits
+  }
+}
+foreach inst $split_insts {
+  unbuffer $inst
+}
+set collapsed_splits [llength $split_insts]
+puts "clock: $collapsed_splits spread splits taken out below strengthened buffers"
+settle
+report_spread "splits taken out"
+
+# Bring early leaves up within the skew window
 # Gated and free branches and branches of unequal depth reach the
-# registers at different times. A leaf net whose pins lie more than
-# leaf_window before the group's latest register is delayed. Where every
-# load of the net is early, the delay goes ahead of its driving buffer or
-# clock gate and stands next to it: r13 put one at the registers, 235 um
-# from the buffer it drove, where it took 0.53 ns. Otherwise the early
-# pins get a buffer of their own at their centre with the delay ahead of
-# it, because a delay cell that drives clock pins is slow and uncertain.
+# registers at different times. Each group keeps the latest register that
+# its tree gives, since that is its insertion, and in test mode groups 2
+# and 3 add the pad's slower falling edge to it and groups 1 and 3 the
+# step. A leaf net whose pins lie more than leaf_window before the
+# group's latest register, or before the floor of the func window below
+# the latest core register, is delayed toward the group's latest. So the
+# groups are lined up for func at their leaves: r32 delayed whole groups
+# at their roots instead, which added 0.27 and 0.38 ns to the insertion of
+# groups 3 and 2. Where every load of the net is early, the delay goes
+# ahead of its driving buffer or clock gate and stands next to it: r13 put
+# one at the registers, 235 um from the buffer it drove, where it took
+# 0.53 ns. Otherwise the early pins get a buffer of their own at their
+# centre with the delay ahead of it, because a delay cell that drives
+# clock pins is slow and uncertain. One skew budget of 0.7 ns covers all
+# four groups in func, and routing added 0.06 ns to it in r27, so the
+# window is 0.45 ns.
 set leaf_window 0.3
+set func_window 0.45
 set balance_cells {}
 set times [core_times [concat {*}[dict values $groups]]]
-set leaf_target {}
+set natural_latest {}
+set core_latest 0.0
 dict for {group pins} $groups {
-  dict set leaf_target $group [lindex [time_range $times $pins] 2]
+  dict set natural_latest $group [lindex [time_range $times $pins] 2]
+  if {$group in {g0 g1 g2 g3}} {
+    set core_latest [expr {max($core_latest, [dict get $natural_latest $group])}]
+  }
 }
+set func_floor [expr {$core_latest - $func_window}]
+set leaf_names {}
+puts [format "clock: latest core register %.3f, func window floor %.3f" $core_latest $func_floor]
+
+# Return the balance cells on the clock path of a pin
+proc leaf_cells_above {pin names} {
+  set found {}
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      if {[dict exists $names [$driver getName]]} {
+        lappend found $driver
+      }
+      set net [[$driver findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
 for {set round 1} {$round <= 4} {incr round} {
   set inserted 0
   dict for {group pins} $groups {
-    set latest [dict get $leaf_target $group]
+    set latest [dict get $natural_latest $group]
+    set threshold [expr {$latest - $leaf_window}]
+    set aim [expr {$latest - 0.15}]
+    if {$group in {g0 g1 g2 g3}} {
+      set threshold [expr {max($threshold, $func_floor)}]
+      set aim [expr {min($latest, max($aim, $func_floor + 0.1))}]
+    }
     set early {}
     foreach pin $pins {
       set time [dict get $times [get_full_name $pin]]
-      if {$time < $latest - $leaf_window} {
+      if {$time < $threshold} {
         dict lappend early [get_nets -of_objects $pin] [list $pin $time]
       }
     }
@@ -611,7 +785,7 @@ for {set round 1} {$round <= 4} {incr round} {
         lappend loads [lindex $entry 0]
         set late_time [expr {max($late_time, [lindex $entry 1])}]
       }
-      set deficit [expr {$latest - 0.15 - $late_time}]
+      set deficit [expr {$aim - $late_time}]
       if {$deficit < 0.14} {
         continue
       }
@@ -637,8 +811,10 @@ for {set round 1} {$round <= 4} {incr round} {
         set deficit [expr {$deficit - 0.15}]
       }
       if {$deficit >= 0.14} {
-        lappend balance_cells [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] -load_pins $points \
+        set inst [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] -load_pins $points \
           -location $location -buffer_name clock_${group}_leaf -net_name clock_${group}_leaf_net]]
+        lappend balance_cells $inst
+        dict set leaf_names [$inst getName] 1
       }
       incr inserted
     }
@@ -650,42 +826,65 @@ for {set round 1} {$round <= 4} {incr round} {
   settle
   set times [core_times [concat {*}[dict values $groups]]]
   report_spread "leaf round $round"
+
+  # Shrink leaf delays that overshot
+  # A leaf delay can carry its registers past the group's latest register,
+  # most often where legalization put it away from them (r32: a spare flop
+  # of group 1 became the group's latest by 0.3 ns). Each delay cell on the
+  # clock path of such a register is swapped for the next smaller cell.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set over {}
+    dict for {group pins} $groups {
+      set limit [expr {[dict get $natural_latest $group] + 0.02}]
+      foreach pin $pins {
+        if {[dict get $times [get_full_name $pin]] > $limit} {
+          foreach inst [leaf_cells_above $pin $leaf_names] {
+            dict set over [$inst getName] $inst
+          }
+        }
+      }
+    }
+    set shrunk 0
+    dict for {name inst} $over {
+      set master [[$inst getMaster] getName]
+      set smaller [dict get {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_buf_2 \
+        sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_1 {}} $master]
+      if {$smaller ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $smaller]
+        incr shrunk
+      }
+    }
+    puts "clock: leaf round $round, pass $pass, $shrunk leaf delays shrunk"
+    if {$shrunk == 0} {
+      break
+    }
+    settle
+    set times [core_times [concat {*}[dict values $groups]]]
+  }
+  report_spread "leaf round $round shrunk"
 }
 
-# Line up the four groups for func
-# One skew budget covers all four groups in func. A group whose earliest
-# pin lies more than group_window before the latest core pin is delayed
-# at its root, by no more than keeps its own latest pin below that one.
-# The window is about the widest group's own skew, so the four groups come
-# out about as wide together as that group alone. Routing added 0.3 ns to
-# the skew of r13 (0.71 to 1.02 ns extracted at the slow corner), which the
-# rest of the budget must hold. Every delay spent here on group 1 or 3 is
-# also spent on their shift insertion.
+# Line up group 0 for func
+# Group 0 takes the plain clock and carries no step or falling edge in test
+# mode, so where its earliest pin lies more than group_window before the
+# latest core pin it is delayed at its root, by no more than keeps its own
+# latest pin below that one.
 set group_window 0.4
-foreach group {g0 g1 g2 g3} {
-  set delay_point($group) [list [sta_pin [[lindex [dict get $group_branch $group] 0] findITerm A]]]
-}
+set delay_point(g0) [list [sta_pin [[lindex [dict get $group_branch g0] 0] findITerm A]]]
 for {set round 1} {$round <= 4} {incr round} {
   set times [core_times $core_pins]
   set latest [lindex [time_range $times $core_pins] 2]
-  set changed 0
-  foreach group {g0 g1 g2 g3} {
-    lassign [time_range $times [dict get $groups $group]] low mean high
-    set deficit [expr {min($latest - $group_window + 0.05 - $low, $latest - $high)}]
-    puts [format "clock: round %d, %s from %.3f to %.3f, %.3f short" $round $group $low $high $deficit]
-    if {$low >= $latest - $group_window || $deficit < 0.07} {
-      continue
-    }
-    set location [instance_center [lindex [dict get $group_branch $group] 0]]
-    set inst [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] -load_pins $delay_point($group) \
-      -location $location -buffer_name clock_${group}_delay -net_name clock_${group}_delay_net]]
-    lappend balance_cells $inst
-    set delay_point($group) [list [sta_pin [$inst findITerm A]]]
-    set changed 1
-  }
-  if {!$changed} {
+  lassign [time_range $times [dict get $groups g0]] low mean high
+  set deficit [expr {min($latest - $group_window + 0.05 - $low, $latest - $high)}]
+  puts [format "clock: round %d, g0 from %.3f to %.3f, %.3f short" $round $low $high $deficit]
+  if {$low >= $latest - $group_window || $deficit < 0.07} {
     break
   }
+  set location [instance_center [lindex [dict get $group_branch g0] 0]]
+  set inst [db_instance [insert_buffer -buffer_cell [delay_cell_for $deficit] -load_pins $delay_point(g0) \
+    -location $location -buffer_name clock_g0_delay -net_name clock_g0_delay_net]]
+  lappend balance_cells $inst
+  set delay_point(g0) [list [sta_pin [$inst findITerm A]]]
   settle
 }
 report_spread "groups lined up"
@@ -908,8 +1107,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # repair must neither size nor remove these cells, because the balance
 # above rests on them.
 global_connect
-foreach inst [concat $clock_cells $trunk $rx_branch $spi_branch {*}[dict values $group_branch] \
-                [list $root(g0) $root(g1)] $balance_cells] {
+foreach inst [concat $clock_cells $trunk $rx_branch $spi_branch {*}[dict values $group_branch] $balance_cells] {
   $inst setDoNotTouch 1
 }
 report_spread "tree done"

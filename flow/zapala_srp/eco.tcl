@@ -24,7 +24,7 @@ set stage_start [clock seconds]
 # 0.1 ns.
 set setup_margin 0.1
 set hold_margin 0.03
-set hold_delay_cell sg13g2_dlygate4sd1_1
+set hold_delay_cell sg13g2_dlygate4sd2_1
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 eco_load $input

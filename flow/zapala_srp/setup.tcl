@@ -66,12 +66,12 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Cells kept out of every stage
 # Clock gates are placed only by the RTL's wrapper, and the pad cells only
-# by the pad wrappers. The largest delay cell is kept for the stagger step,
-# because the bench's model gives every instance of it the step's 0.5 ns,
-# and a hold buffer of that cell would carry the step too.
+# by the pad wrappers. The smallest delay cell is kept for the stagger
+# step, because the bench's model gives every instance of it the step's
+# delay, and a hold buffer of that cell would carry the step too.
 set dont_use_cells {
   sg13g2_IOPad*
-  sg13g2_dlygate4sd3_1
+  sg13g2_dlygate4sd1_1
   sg13g2_Corner
   sg13g2_Filler*
   sg13g2_lgcp_1
@@ -93,6 +93,7 @@ set synth_dont_use_cells {
   sg13g2_sdfrbpq_2
   sg13g2_dlygate4sd1_1
   sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1
 }
 
 # Floorplan
@@ -175,7 +176,7 @@ set spare_cells {
   xor2   sg13g2_xor2_1         1
   and2   sg13g2_and2_1         1
   buf4   sg13g2_buf_4          1
-  delay  sg13g2_dlygate4sd1_1  1
+  delay  sg13g2_dlygate4sd2_1  1
   diode  sg13g2_antennanp      2
 }
 set spare_flop_master sg13g2_sdfrbp_1

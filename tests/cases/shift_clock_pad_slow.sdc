@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] .. .. constraints shift.sdc]
 
-# A 3 ns edge at the pad puts about 2.4 ns into the pad cell on a falling
-# edge at the slow corner, which carries the falling groups over the
-# insertion limit
-set_input_transition 3.0 [get_ports clk_core]
+# A weak board driver gives the pad a slow edge, which the pad cell passes
+# about 0.5 ns later on a falling edge at the slow corner. That carries
+# the falling groups over the insertion limit, since the pad cell counts
+# into the insertion.
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports clk_core]

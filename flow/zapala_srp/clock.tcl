@@ -639,7 +639,10 @@ report_spread "tree built"
 
 # Strengthen the way to the latest registers of each group
 # Every tree buffer on the way to a register within 0.06 ns of the latest
-# one of its group is swapped for the strongest buffer. The latest
+# one of its group is swapped for the strongest buffer. The fixed
+# structure keeps its cells: in r33 the swap gave group 1's first branch
+# buffer back its larger size, which overlapped group 0's beside it at the
+# hub and stopped the global-route stage (DPL-0033). The latest
 # registers set the skew in every group, and in groups 1 and 3 also the
 # shift insertion, which carries the step.
 set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -656,7 +659,9 @@ foreach group {g0 g1 g2 g3} {
       set driver [[$net getFirstOutput] getInst]
       set master [[$driver getMaster] getName]
       if {$master eq "sg13g2_buf_8"} {
-        dict set swapped [$driver getName] $driver
+        if {[$driver getPlacementStatus] ne "FIRM"} {
+          dict set swapped [$driver getName] $driver
+        }
         set net [[$driver findITerm A] getNet]
       } elseif {$master eq "sg13g2_slgcp_1"} {
         set net [[$driver findITerm CLK] getNet]

@@ -44,6 +44,21 @@ while {$antenna_nets > 0 && $round < 3} {
   set routed 1
   set antenna_nets [check_antennas]
 }
+# Upsize the gates that the rounds left unprotected
+# See antenna_upsize: a diode that joins the net above the breaking layer
+# does not protect the gate.
+if {$antenna_nets > 0} {
+  remove_fillers
+  set upsized [antenna_upsize $report_dir/eco_antennas_upsized.txt]
+  filler_placement $filler_cells
+  if {$upsized > 0} {
+    puts "eco_route: $upsized gates upsized for $antenna_nets antenna nets"
+    global_connect
+    eco_detailed_route $report
+    set routed 1
+    set antenna_nets [check_antennas]
+  }
+}
 check_antennas -report_file $report_dir/eco_antennas.txt
 set channel [open $report_dir/eco_antenna_count.txt w]
 puts $channel "antenna nets $antenna_nets"

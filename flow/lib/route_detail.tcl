@@ -25,6 +25,20 @@ while {$antenna_nets > 0 && $round < 3} {
   detailed_route {*}$route_args
   set antenna_nets [check_antennas]
 }
+# Upsize the gates that the rounds left unprotected
+# See antenna_upsize: a diode that joins the net above the breaking layer
+# does not protect the gate.
+if {$antenna_nets > 0} {
+  remove_fillers
+  set upsized [antenna_upsize $report_dir/route_antennas_upsized.txt]
+  filler_placement $filler_cells
+  if {$upsized > 0} {
+    puts "route: $upsized gates upsized for $antenna_nets antenna nets"
+    global_connect
+    detailed_route {*}$route_args
+    set antenna_nets [check_antennas]
+  }
+}
 check_antennas -report_file $report_dir/route_antennas.txt -report_violating_nets
 
 # Count router violations

@@ -96,7 +96,7 @@ latency, burst, log, collisions, signatures, stop and resets).
        20 ns. Each group stays within 3.5 ns of insertion.
      - Clock script: insertion and skew of each group at both corners in
        every mode, and the four edge times in shift.
-     - Closed. Insertion within 3.5 ns and skew within 0.7 ns in every group, core skew 0.594 ns at the slow corner and 0.429 ns at the fast corner (clock report, r19).
+     - Closed from release 2.0. Counted from the ``clk_core`` pad to the late arrival at the latest flop, every group is within 3.5 ns in every mode, at most 3.342 ns (group 3 in shift) at the slow corner; core skew 0.447 ns at the slow corner and 0.239 ns at the fast corner in func, and at most 0.368 ns within a group in test mode (clock report, r35). Releases 1.0 and 1.1 put group 3 at about 4.3 ns from the pad in shift.
    * - D7
      - The group muxes switched on ``test_mode`` and ``scan_en`` together.
        Raising ``scan_en`` while the core clock was low selected a delayed
@@ -399,14 +399,14 @@ scripts. No flow was run for it.
      - minor
      - Supplies are connected first, then ``dont_touch`` is set.
      - CI supply check (``make flow-checks``), sign-off LVS.
-     - The stage connects the supplies before it sets ``dont_touch``, and the CI supply check passes on the placed database (r30). Sign-off LVS of release 2.0 has not run yet.
+     - Closed. The stage connects the supplies before it sets ``dont_touch``, the CI supply check passes on the placed database, and sign-off LVS passes 24 of 24 items (r35).
    * - S6
      - Folded in, ``test_mode`` has about 80 loads on one pad buffer and is
        held constant, so no repair step sizes its tree.
      - minor
      - ``test_mode`` is repaired for slew and load like ``scan_en``.
      - Sign-off slew and capacitance.
-     - Repaired at placement: the ``test_mode`` tree's widest net went from fanout 20 to 8 with no slew or capacitance violation. Sign-off slew and capacitance of release 2.0 have not run yet.
+     - Closed. Repaired at placement: the ``test_mode`` tree's widest net went from fanout 20 to 8 with no slew or capacitance violation, and the sign-off electrical check passes 28 of 28 items (r35).
    * - S7
      - Every spare flop was on the core clock, so the receive and SPI
        domains had none.
@@ -423,7 +423,7 @@ scripts. No flow was run for it.
      - Release 2.0 is judged against the limits. Its run record explains
        each difference from release 1.1 beyond the record check's 2%.
      - Release 2.0 run record.
-     - Open. No release 2.0 build has reached the sign-off command yet (r28 to r31 record).
+     - Closed for the record. Against release 1.1 (r27), r35 differs beyond the record check's 2% in four figures, each explained in the r32 to r35 record: setup slack, power, wire length and the exceptions count.
    * - S9
      - Equivalence is held at ``test_mode`` 0 and never compares the
        test-mode function, and its only failing case (the bench on release
@@ -434,4 +434,4 @@ scripts. No flow was run for it.
        release 2.0 database.
      - Sign-off ``faults`` check. ``make test-mode-inhibit`` with its bad
        input.
-     - Two sign-off faults (a log bank and the mask banks back on ``scan_en``) are caught by the bench's test-mode run (development run of the faults check). ``make test-mode-inhibit`` and its bad input passed on a placed and a clock tree database of release 2.0; on the routed database they wait for the sign-off run.
+     - Closed. Two sign-off faults (a log bank and the mask banks back on ``scan_en``) are caught by the bench's test-mode run (``faults`` 2 of 2), and ``make test-mode-inhibit`` and its bad input pass on the final database (r35).

@@ -14,11 +14,9 @@ cites by section instead of repeating them.
 Each figure below names the run that made it. Release 2.0 is a new set of
 base layers with release 1.1's function (the memories are idle in test
 mode, see `Test mode`_) and spare cells for changes in the metal layers
-alone (see `Spare cells`_). It has no run of record yet: its builds r28 to
-r30 stopped in the route and ECO stages, and the chains below come from
-their placement. Figures from runs of release 1.0 and 1.1 (r19, r26, r27)
-are named as such. The chip is not signed off while the items under Known
-limits and open items stand.
+alone (see `Spare cells`_). Its run of record is r35. Figures from runs of
+release 1.0 and 1.1 (r19, r26, r27) are named as such. The chip is not
+signed off while the items under Known limits and open items stand.
 
 
 Hand-off views
@@ -63,11 +61,12 @@ The constraints do not propagate the clocks themselves. Set
 ``set_propagated_clock [all_clocks]`` after you read them, as the sign-off
 timing does. With the netlist, the SPEF and the sign-off's copy of the
 standard-cell Liberty, OpenSTA gives exactly the sign-off slack in every mode
-at the slow and fast corners (run r19). The kit's own standard-cell Liberty is
-a newer revision and reads up to 0.24 ns less setup slack (func, slow corner,
-+0.008 ns against +0.247 ns) and 0.020 ns less hold slack at the fast corner
-(+0.029 ns against +0.049 ns). Time the netlist with the sign-off's copy,
-which every stage of the flow reads too.
+at the slow and fast corners (run r35, ``make handoff``). The kit's own
+standard-cell Liberty is a newer revision and reads up to 0.28 ns less setup
+slack (func, slow corner, +0.938 ns against +1.220 ns) and up to 0.033 ns
+less hold slack. With it the receive input hold of func at the slow corner
+reads -0.009 ns against +0.006 ns. Time the netlist with the sign-off's
+copy, which every stage of the flow reads too.
 
 Each Liberty model is written in an OpenROAD session of its own with only
 its corner's libraries loaded. With several corners loaded, a model's
@@ -168,13 +167,18 @@ library reads as 0.53 and 0.41 ns (10 to 90 %). ``make io-timing`` reports
 these figures for every input (run r26, release 1.0). A board driver with
 slower edges adds pad delay that the sign-off did not see.
 
-Inside the chip the ``clk_core`` edge reaches the core flops 2.57 to 3.16 ns
-after the pin on a rising edge at the slow corner, and 1.12 to 1.55 ns at the
-fast corner (the project's clock report, run r19, midway between early and
-late paths; the pad cell takes 0.38 ns of it at slow and 0.16 ns at fast). The receive and SPI inputs are timed against
-their own clock at its pin, within the budgets of the specification, section
-Ports.
-
+Inside the chip the ``clk_core`` edge reaches the core flops 1.73 to
+2.17 ns after the pad on a rising edge in func at the slow corner, and 0.80
+to 1.04 ns after it at the fast corner (the project's clock report, run
+r35, midway between early and late paths). Insertion, counted from the pad
+to the late arrival at the latest flop, is at most 3.342 ns in every
+group and mode at the slow corner: group 3 in shift, which takes the
+falling edge of ``clk_core`` and the shift step. The pad cell takes
+0.139 ns of it on a rising and 0.820 ns on a falling edge at the slow
+corner. A slower edge from the board lengthens the pad cell's falling delay
+and with it the insertion of groups 2 and 3 in test mode, which have 0.456
+and 0.158 ns left below the 3.5 ns limit. The receive and SPI inputs are timed against their own clock at
+its pin, within the budgets of the specification, section Ports.
 
 Board loads and output timing
 =============================
@@ -278,7 +282,7 @@ uses one.
      - 0 (1), extra flop, 3 (1,316), 2 (60), 0 (1)
 
 The lengths count the extra flops and lie within 0.22% of each other (run
-r28, release 2.0, chains stitched at placement).
+r35, release 2.0, the project's chain check on the final database).
 
 From release 1.1 every SRAM is idle while ``test_mode`` is high. No macro is
 selected, written or clocked in shift or in capture, so the masks,
@@ -341,7 +345,7 @@ and feeds each rail at its five pads, as the sign-off IR check does. It
 writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
 ``IR_PICTURE_DIR=doc`` it renews the two maps below.
 
-.. list-table:: Core power and static drop, typical corner, run r27 (release 1.1)
+.. list-table:: Core power and static drop, typical corner, run r35 (release 2.0)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -352,61 +356,61 @@ writes the figures to ``build/checks/workload_ir/workload_ir.txt``, and with
      - sustained stream of the workload run (37,564 to 77,594 ns)
      - every scan flop toggling each 20 ns cycle
    * - Clock (mW)
-     - 13.30
-     - 14.04
+     - 11.48
+     - 12.82
    * - Sequential (mW)
-     - 14.31
-     - 44.15
+     - 14.36
+     - 44.17
    * - Combinational (mW)
      - 3.10
-     - 18.28
+     - 17.54
    * - SRAM macros (mW)
      - 32.91 (estimate)
      - 0.00
    * - Core total (mW)
-     - 63.62 (estimate)
-     - 76.48
+     - 61.85 (estimate)
+     - 74.53
    * - VDD drop at 1x
-     - 6.27 mV, 0.52% (estimate)
-     - 8.24 mV, 0.69%
+     - 6.02 mV, 0.50% (estimate)
+     - 8.41 mV, 0.70%
    * - VSS drop at 1x
-     - 5.52 mV, 0.46% (estimate)
-     - 7.43 mV, 0.62%
+     - 5.43 mV, 0.45% (estimate)
+     - 7.08 mV, 0.59%
    * - VDD drop at 1.25x
-     - 7.84 mV, 0.65% (estimate)
-     - 10.30 mV, 0.86%
+     - 7.52 mV, 0.63% (estimate)
+     - 10.52 mV, 0.88%
    * - VSS drop at 1.25x
-     - 6.90 mV, 0.58% (estimate)
-     - 9.29 mV, 0.77%
+     - 6.79 mV, 0.57% (estimate)
+     - 8.85 mV, 0.74%
    * - Worst place
-     - VDD at (1,325.3, 1,478.0) um, VSS at (1,335.1, 1,512.0) um
-     - VDD at (1,324.3, 1,160.5) um, VSS at (1,326.0, 1,315.4) um
+     - VDD at (1,326.7, 1,424.6) um, VSS at (1,038.2, 1,716.1) um
+     - VDD at (1,324.3, 1,409.9) um, VSS at (1,536.9, 1,164.9) um
 
 The shift workload is the heavier one and stays within the limit with a
-margin of more than half. The pads draw a further 0.43 mW (functional) and
+margin of more than half. The pads draw a further 0.45 mW (functional) and
 18.6 mW (shift) from their own supplies, which the core grid does not carry.
 
 The SRAM power of the functional workload is an estimate from the typical
 corner alone: each rising edge of a macro's gated clock is taken as one
 access at the read or write energy of the kit's typical SRAM Liberty. The
 timer's own figure for the same activity is 25.1 mW, and the sign-off power
-run, which uses it, gives 56.2 mW for the chip (release 1.1, r27). In shift the SRAM clocks are
+run, which uses it, gives 54.5 mW for the chip (r35). In shift the SRAM clocks are
 held, so the SRAMs draw leakage alone. The drop is solved with the kit's
 sheet and via resistances.
 
 .. figure:: ir_vdd.png
    :alt: VDD drop map of the shift workload
 
-   VDD drop of the shift workload at 1.25 times its power (run r27, release
-   1.1). The
+   VDD drop of the shift workload at 1.25 times its power (run r35, release
+   2.0). The
    outlined boxes are the SRAMs and the five VDD pads. White areas of the
    core hold no cell.
 
 .. figure:: ir_vss.png
    :alt: VSS drop map of the shift workload
 
-   VSS drop of the shift workload at 1.25 times its power (run r27, release
-   1.1), with the
+   VSS drop of the shift workload at 1.25 times its power (run r35, release
+   2.0), with the
    five VSS pads outlined.
 
 
@@ -416,10 +420,10 @@ Known limits and open items
 The following items are open. Each is listed with its figure in the
 project's pending list or the README.
 
-* Release 2.0 has not been routed to the end or signed off. Its views will
-  come from its run of record. The hand-off views of release 1.0 and the
-  figures of release 1.1 (r27) describe the same outline, pinout and power
-  grid.
+* With the kit's newer standard-cell Liberty the netlist reads -0.009 ns of
+  hold on a receive input in func at the slow corner (see `Hand-off
+  views`_); the sign-off's copy, which the flow and the sign-off read, gives
+  +0.006 ns.
 * The sign-off routing check counts the port pins on the bond pads as signal
   wires above Metal5, and so no release is signed off. No signal wire or
   via lies above Metal5 (the project's signal layer check).

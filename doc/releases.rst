@@ -18,10 +18,10 @@ copy, so a rebuild needs nothing else.
      - What it is
      - Rebuild
    * - 2.0
-     - not yet released
-     - r28 to r31
+     - c1f3901
+     - r35
      - New base layers: release 1.1's function in the RTL, spare cells for
-       metal-only changes
+       metal-only changes, clock insertion within 3.5 ns of the pad
      - ``make signoff``, then ``make handoff`` and ``make release``
    * - 1.1
      - c7bd975
@@ -61,8 +61,9 @@ macro enable logic moved to a ``test_mode`` tree of their own, the host
 register cones copied in, 118 dead gates removed, and only the changed
 nets routed again with every other wire held. The run record r27 gives the
 details and figures. The ECO scripts, the patch and the ECO's sign-off
-configuration stay in release 1.1's commit and left the main line with
-release 2.0.
+configuration are kept in ``releases/1.1/`` with the paths that they have
+at c7bd975, where they run. They are not part of release 2.0's build or
+CI.
 
 Release 1.1 was not signed off. Its sign-off ended SIGNOFF OPEN on the
 routing check's ``top_layer`` item alone, the same tool row as release
@@ -72,15 +73,18 @@ Release 2.0
 ===========
 
 Release 2.0 is a new set of base layers. ``rtl/`` equals release 1.1's
-patched RTL file for file (``make release-sources``, which needs the
-clone's history), and the bench is release 1.1's with one more check in its
+patched RTL file for file but for the shift step's delay cell, now the
+smallest kit delay cell (``make release-sources``, which needs the clone's
+history), and the bench is release 1.1's with one more check in its
 capture phase. Outline, pinout, pad ring, macro placement, power grid
 and clocking are release 1.0's. The layout adds spare cells for metal-only
 changes (specification, section Spare cells), the capture constraints
 hold the idle macros' clocks at 0, the ``test_mode`` tree is repaired for
 slew and load, and the global-route stage measures every clock net's
 route guides against the detour bound and stops before detailed routing if
-one is over it.
+one is over it. The clock tree keeps every group within 3.5 ns of the
+``clk_core`` pad in every mode (specification, section Clock tree). Its
+run of record is r35 (SIGNOFF OPEN, `top_layer` tool row only).
 
 Repeatability
 =============

@@ -300,7 +300,48 @@ repair will be needed. Area is the standard-cell area that the placer reports.
      - 0
      - 13 router shorts of ``wdata[0]`` after the route stage
      - as r30
+   * - r32 release 2.0, far diodes put back
+     - da0bf3f
+     - stopped in the route stage (DRT-0206: cells that the antenna
+       round's legalization moved lost their connections)
+     - +1.209 (global route)
+     - 0.000
+     - +0.060 (global route)
+     - 0
+     - not run
+     - 599,549 and 10,654 of spares (global route)
+   * - r33 clock insertion from the pad
+     - fa92f80
+     - stopped at the global-route stage's placement check (DPL-0033)
+     - 0.000 (clock tree)
+     - 0.000
+     - +0.050 (clock tree)
+     - not run
+     - not run
+     - not recorded
+   * - r34 clock insertion from the pad
+     - 1a21993
+     - one make signoff from an empty build: SIGNOFF FAIL on one antenna
+       net, ``top_layer`` open
+     - +1.222
+     - 0.000
+     - +0.006 (slow)
+     - 0
+     - 0 router; deck: 0
+     - 608,296
+   * - r35 release 2.0, run of record
+     - c1f3901
+     - one make signoff from an empty build: SIGNOFF OPEN, ``top_layer``
+       tool row only; every own check passed; hand-off built
+     - +1.220
+     - 0.000
+     - +0.006 (slow)
+     - 0
+     - 0 router; deck: 0
+     - 608,288
 
+r34 and r35 repeated each other byte for byte from synthesis to global
+route (the r32 to r35 record), and r35 is release 2.0's run of record.
 r28, r29 and r30 repeated each other byte for byte from synthesis to global
 route. r30's make signoff was started again after each change of the
 route and ECO stages; the r30 record gives the order.

@@ -43,14 +43,18 @@ def head_commit():
 
 
 def run_of_record(runs_file):
-    """Run name and commit of the row marked as the run of record."""
+    """Run name and commit of the newest row marked as a run of record.
+
+    The runs table lists the newest last, and each release keeps its own
+    run of record there, so the last marked row is the current release's.
+    """
     rows = []
     for line in open(runs_file):
         if line.startswith("   * - "):
             rows.append([line[7:].strip()])
         elif line.startswith("     - ") and rows:
             rows[-1].append(line[7:].strip())
-    for row in rows:
+    for row in reversed(rows):
         if any("run of record" in cell for cell in row):
             return row[0].split()[0], row[1]
     return None, None

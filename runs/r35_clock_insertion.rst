@@ -47,7 +47,10 @@ edge there.
      - SIGNOFF OPEN: 29 checks passed, the routing check's ``top_layer``
        item open (the ``tool:`` row). Every own check of ``make signoff``
        passed, ``make handoff`` built and read back the views, and ``make
-       layout-checks-bad`` rejected every bad input. The route stage
+       layout-checks-bad`` rejected every bad input. ``make release`` (the
+       release bars) ended SIGNOFF FAIL: 30 checks passed, the record
+       check among them, and the routing check failed on the same
+       ``top_layer`` item. The route stage
        upsized ``wire12768`` to ``sg13g2_buf_8`` and ended with 0 router
        violations and 0 antenna nets. r35 equals r34 byte for byte up to
        global route.

@@ -332,7 +332,8 @@ repair will be needed. Area is the standard-cell area that the placer reports.
    * - r35 release 2.0, run of record
      - c1f3901
      - one make signoff from an empty build: SIGNOFF OPEN, ``top_layer``
-       tool row only; every own check passed; hand-off built
+       tool row only; every own check passed; hand-off built; release
+       bars: routing fails on the same item
      - +1.220
      - 0.000
      - +0.006 (slow)

@@ -100,10 +100,10 @@ figures.
 
 Closed:
 
-- Release 2.0 is laid out and signed off as far as the sign-off command
-  allows: r35 ended SIGNOFF OPEN with 29 checks passed and only the
-  routing check's `top_layer` item open (the `tool:` row below), and every
-  own check of `make signoff` passed.
+- Release 2.0 is laid out and has its run of record: r35 ended SIGNOFF
+  OPEN with 29 checks passed and only the routing check's `top_layer` item
+  open (the `tool:` row below), and every own check of `make signoff`
+  passed. It is not signed off while that row stands.
 - Clock insertion counts from the `clk_core` pad: the clock report and the
   tree stage's report judge the late arrival at the latest flop of each
   group, in every mode and at both corners, with the pad cell included and
@@ -147,6 +147,10 @@ Open:
   signoff 1.6d, tried again on r35): the command counts the 64 port pins
   on the bond pads' TopMetal2 as signal nets above Metal5. `make
   signal-layers` stands in.
+- `make release` on r35 (the sign-off command with its release bars):
+  SIGNOFF FAIL, 30 checks passed, the record check among them, and the
+  routing check failed on the same `top_layer` item, which the release bars
+  do not leave open.
 - Global routing can still send a clock net round a macro. No setting of
   this OpenROAD's global router was found that routes the clock nets first
   and keeps them while the signal nets are routed: clock layer ranges,
